@@ -1,0 +1,263 @@
+Rolling-guidance detail filter: specification
+===============================================
+
+The engine takes a frame tile of 76x76 pixels of 16-bit luma, runs four 5x5
+rolling-guidance passes over it and returns the 60x60 base layer. It is one
+block of the still-capture ISP, hardened in ASAP7 at 1.1 GHz as two levels:
+``rgf_tile``, the filter tile, placed sixteen times, and ``rgf_top``, which
+holds the tiles, twelve 256x128 SRAMs, the sequencer, the read network and the
+APB and stream interfaces.
+
+Arithmetic
+----------
+
+Every pass reads the original input I. Pass 1 uses constant guidance. Passes 2
+to 4 use the result of the previous pass as guidance G. For an output pixel at
+(x, y) the window holds the 25 neighbours (x+dx, y+dy) with dx and dy in -2..2.
+
+Each pass has its own table: a 4-bit shift ``s``, six 8-bit spatial weights
+``sw[0..5]``, and sixteen segments, each with an unsigned 8-bit ``base[k]`` and
+a two's complement 8-bit ``slope[k]``.
+
+For each neighbour n of center c:
+
+============== ===================================================================
+step           value
+============== ===================================================================
+difference     ``d = |G[n] - G[c]|``, 0..65535
+shift          ``q = min(d >> s, 255)``
+segment        ``k = q[7:4]``, fraction ``f = q[3:0]``
+map            ``m = base[k] + ((slope[k] * f) >>> 4)``, an arithmetic shift, so -120..374
+range weight   ``r = clamp(m, 0, 255)``; pass 1 forces ``r = 255``
+spatial class  ``j`` from ``(min(|dx|,|dy|), max(|dx|,|dy|))``: (0,0) 0, (0,1) 1, (1,1) 2, (0,2) 3, (1,2) 4, (2,2) 5
+tap weight     ``w = (sw[j] * r + 128) >> 8``, 0..254
+============== ===================================================================
+
+Over the window, ``SW = sum(w)`` needs 13 bits (at most 6,350) and
+``SWI = sum(w * I[n])`` needs 29 bits (at most 416,147,250). The output is
+``floor((2 * SWI + SW) / (2 * SW))``, which is ``SWI / SW`` rounded half up. It
+never exceeds the largest I in the window, so it fits 16 bits. When ``SW`` is
+zero the output is ``I[c]``.
+
+Pass p computes columns and rows ``2p .. 75-2p`` of the frame tile, so the
+valid widths are 72, 68, 64 and 60. The base layer is the pass-4 result at rows
+and columns 8..67.
+
+The reference model in ``model/`` is the arithmetic's executable form and the
+testbench compares against it bit for bit.
+
+Strip walk and cycle budget
+---------------------------
+
+The sequencer walks strips of ``TILES`` output columns down each pass. For each
+output row of a strip it reads five window rows, one per cycle, in the order
+``y, y-2, y-1, y+1, y+2`` (row codes 0 to 4). Each read delivers ``TILES + 4``
+pixels of I and of G, starting two columns left of the strip's first output
+column. Tile t (0 to TILES-1) takes pixels t to t+4 of each row, and with it the
+center guidance, pixel t+2 of the center row, which stays on ``center_g`` for
+all five rows of the window.
+
+At ``TILES = 16``:
+
+==== ============ ====== ==== ===========
+pass first column strips rows read cycles
+==== ============ ====== ==== ===========
+1    0            5      72   1800
+2    2            5      68   1700
+3    6            4      64   1280
+4    8            4      60   1200
+==== ============ ====== ==== ===========
+
+The first output column is ``F(p)``, so strip s of pass p covers columns
+``F(p) + TILES*s`` onwards. Columns outside the valid range are computed and
+discarded. At ``TILES = 12`` the strip counts are 6, 6, 6 and 5, with the same
+first columns.
+
+Strips follow each other without a gap. Before each of passes 2, 3 and 4 the
+sequencer waits until the last result of the previous pass has been written,
+because the new pass reads all three macros of that buffer. Pass 1 of the next
+frame tile reads no guidance and starts right after the last read of pass 4.
+Each window row carries a 2-bit pass tag (0 to 3 for passes 1 to 4) through the
+tiles, so two passes can be in the pipeline at once.
+
+Memories
+--------
+
+Four buffers of three ``fakeram_256x128`` macros hold the current input, the
+next input, and two guidance buffers GA and GB. The two input buffers swap roles
+by pointer when a frame tile starts. GA and GB have fixed roles.
+
+==================== ========== =======
+pass                 reads      writes
+==================== ========== =======
+1                    I          GA
+2                    I, GA      GB
+3                    I, GB      GA
+4                    I, GA      GB
+output packer        GB         
+input packer                    next I
+==================== ========== =======
+
+A word holds eight pixels, pixel 0 in bits 15:0. A frame row takes ten words
+(80 slots). Word w of row r has the index ``n = 10*r + w`` and is stored in
+macro ``n mod 3`` of its buffer at address ``n div 3``, so any three
+consecutive words lie in three macros and are read in one cycle.
+
+Slot offsets:
+
+============= ===================
+data          slot of column x
+============= ===================
+input I       ``x + 4``
+pass-p result ``x - F(p)``
+============= ===================
+
+With these offsets a read of ``TILES + 4`` pixels for strip s starts at
+pixel 0, 2, 4 (or 6 at ``TILES = 12``) of a three-word group, and at
+``TILES = 16`` a strip row of results is exactly two whole words. At
+``TILES = 12`` a strip row covers one and a half words, and the result writer
+merges edge words by a read-modify-write.
+
+Reads that run past slot 79 of a row continue into the next row's first words.
+They only feed discarded columns.
+
+Every macro sees at most one access in a cycle. The sequencer's waits above,
+the fixed buffer roles, and the output packer starting only after the last
+pass-4 write of its frame tile (and finishing before pass 2 of the next one
+writes GB) guarantee it. The testbench asserts it on every macro.
+
+Pipeline
+--------
+
+Read path, counted in clock edges from the read address:
+
+===== ==============================================================
+edge  stage
+===== ==============================================================
+E0    address and enable registers at each macro
+E1    SRAM array, data out 218 ps after the edge (typical model)
+E2    read alignment register: buffer select, lane rotation, pixel offset, center guidance
+E3    network slice register, one per tile, next to its ports
+E4    tile input register
+===== ==============================================================
+
+Tile ports
+----------
+
+The tile's inputs are registered at its ports and its outputs come from
+registers.
+
+============= ===== ===== ===============================================
+port          width dir   meaning
+============= ===== ===== ===============================================
+clk           1     in    engine clock
+rst_n         1     in    synchronous reset, active low, from the top
+win_valid     1     in    a window row is on win_*
+win_pass      2     in    pass tag, 0 to 3
+win_row       3     in    row code, 0 = center (dy 0), 1 = dy -2, 2 = dy -1, 3 = dy +1, 4 = dy +2
+win_i         80    in    I of dx -2..2, dx -2 in bits 15:0
+win_g         80    in    G of dx -2..2, ignored in pass 1
+center_g      16    in    G of the window's center, valid with every row
+tbl_we        1     in    table write strobe
+tbl_copy      1     in    table copy written (pass tag bit 0 selects the copy in use)
+tbl_addr      4     in    table word, 0 to 9
+tbl_data      32    in    table word data
+pix_valid     1     out   one-cycle strobe with a result
+pix_pass      2     out   pass tag of the result
+pix_data      16    out   result
+scan_en       1     in    scan shift enable
+test_mode     1     in    forces clock gates open
+scan_in       6     in    scan chain inputs
+scan_out      6     out   scan chain outputs (tied low until stitching)
+============= ===== ===== ===============================================
+
+A window is five consecutive ``win_valid`` cycles with row codes 0 to 4 in
+that order and one pass tag; gaps of idle cycles between windows are allowed,
+gaps inside a window are not. The tile produces one ``pix_valid`` per window,
+at a fixed latency after its row 4, the same for every tile.
+
+Pass table layout
+-----------------
+
+The same ten 32-bit words are used in the APB register map and on the tile's
+table bus.
+
+==== ==============================================
+word contents
+==== ==============================================
+0    ``sw[3], sw[2], sw[1], sw[0]`` (sw[0] in 7:0)
+1    ``s`` in 19:16, ``sw[5]`` in 15:8, ``sw[4]`` in 7:0
+2-5  ``base[4i+3..4i]`` in word 2+i, base[4i] in 7:0
+6-9  ``slope[4i+3..4i]`` in word 6+i, slope[4i] in 7:0
+==== ==============================================
+
+The tile keeps two copies. The copy in use is picked per window row by bit 0 of
+the pass tag. The sequencer loads the copy for the next pass while the current
+pass runs, and refills a copy only after the last row that used it has left
+the tile's tap-weight stage.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 909 ps and ``pclk`` at 10 ns, asynchronous to each other. Only
+the APB bridge crosses between them, through two-flop synchronizers behind the
+``rgf_sync`` wrapper. ``rst_n`` resets the clk domain and ``presetn`` the pclk
+domain. Both are synchronized on assertion and on release (two flops in the
+domain's clock), so every handshake output is driven by a flop of its own
+domain and never changes between clock edges. A reset takes effect at the
+second clock edge after the pin falls, and every transfer up to that edge
+completes normally. Every clock gate is open while its domain is in reset. Each
+reset must be held for at least 4 pclk cycles (40 ns).
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz,
+``scan_en`` and ``test_mode`` are 1 and every clock gate is open. Scan flops
+have no asynchronous reset, so every flop uses a synchronous reset or none.
+
+Top units
+---------
+
+Every unit of the top runs on ``clk`` except the pclk half of the APB bridge.
+``rst_n`` inside the top is the output of ``rgf_reset_sync``: active low and
+synchronous. Requests to the buffers reach their macro at the second clock
+edge after the request cycle (E0 then E1), and read data is valid in the cycle
+after that, so every requester sees the same latency and two requests issued
+in different cycles never meet at a macro.
+
+=============== ==================================================================
+module          job
+=============== ==================================================================
+rgf_apb_bridge  APB3 slave on pclk, request and acknowledge handshake to clk
+rgf_regs        registers, pass tables, job control, interrupt
+rgf_in_packer   input stream into the next-I buffer
+rgf_out_packer  GB into the output stream
+rgf_sequencer   strip, row and window walk, pass changes, table loads
+rgf_buffers     twelve macros, their address registers, clock gates and role pointer
+rgf_align       buffer select, lane rotation, pixel offset, center guidance
+rgf_net_slice   one register stage per tile, next to its ports
+rgf_writer      gathers results into words and writes them
+=============== ==================================================================
+
+Signals between the units:
+
+=============== ================ ========= =================================================================
+from            to               signal    meaning
+=============== ================ ========= =================================================================
+rgf_apb_bridge  rgf_regs         acc_valid one-cycle strobe of an access, with acc_write, acc_addr[11:0], acc_wdata[31:0]
+rgf_regs        rgf_apb_bridge   acc_done  one-cycle strobe, one cycle after acc_valid, with acc_rdata[31:0], acc_error
+rgf_regs        rgf_apb_bridge   irq_level enabled interrupt pending, synchronized into pclk by the bridge
+rgf_regs        rgf_in_packer    accept    the job still expects input tiles
+rgf_in_packer   rgf_regs         tile_in   strobe: a whole input tile is in next I
+rgf_in_packer   rgf_regs         framing   strobe: TLAST error seen
+rgf_out_packer  rgf_regs         tile_out  strobe: last beat of an output tile sent
+rgf_regs        rgf_sequencer    tbl_rd_*  pass[1:0], word[3:0] in; data[31:0] out, combinational
+rgf_in_packer   rgf_buffers      inw_*     valid, word[9:0] (index n), data[127:0]: write next I
+rgf_in_packer   rgf_sequencer    next_full next I holds a whole tile that the sequencer has not taken
+rgf_sequencer   rgf_in_packer    swap      strobe: next I becomes current I, the other buffer is free
+rgf_writer      rgf_out_packer   out_start strobe: the last pass-4 result of a frame tile is written
+rgf_out_packer  rgf_buffers      orq_*     valid, word[9:0]: read GB; data[127:0] two cycles later
+rgf_out_packer  rgf_sequencer    gb_busy   the output packer still has GB words to read
+=============== ================ ========= =================================================================
+
+The sequencer starts a frame tile when ``next_full`` is 1, issuing ``swap``
+one cycle before its first pass-1 read. It does not start pass 2 while
+``gb_busy`` is 1.
