@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it, working concrete cases through it. Each row gives the failing case, its
+severity, what was changed and the test or run that covers it. Rows DR12 and
+DR13 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Pass 4's last window is read just before pass 1 of the next frame tile.
+       With one table swapped at one instant, rows of that window get pass-1
+       weights, and its results are written to GA with pass 1's slot offset.
+     - serious
+     - A 2-bit pass tag travels with every window row and result. The tile
+       keeps two table copies picked by the tag, and a copy is refilled only
+       after the last result of the pass before last has been written.
+     - bench run ``workload`` (four frame tiles back to back, bit-exact);
+       table-write assertion in ``rgf_tile``
+   * - DR2
+     - The output packer starts reading GB while pass 4's last results are
+       still being written to it, so one macro sees a read and a write in one
+       cycle.
+     - serious
+     - The packer starts on the writer's strobe after the last pass-4 write.
+     - one-access-per-cycle assertion on every macro in ``rgf_buffers``,
+       active in every bench run; ``workload``
+   * - DR3
+     - With base 255 and slope 255 the map gives 494, so the sums need one
+       more bit than planned.
+     - minor
+     - The slope is signed and the map output is clamped to 0..255.
+     - cases ``table_max`` and ``signed_slope``; model self-checks
+   * - DR4
+     - At 14 tiles the reads alone take 6,960 of the 6,994 cycles that
+       proportion allows, leaving no room for the drains.
+     - serious
+     - TILES is 16 or 12. The alignment offers offsets 0, 2, 4 and 6, and at
+       12 the writer merges edge words by read-modify-write.
+     - project test ``make bench-tiles12``
+   * - DR5
+     - A tile's root clock gate starts closed from a random state and stays
+       closed during reset, so the tile leaves reset out of step.
+     - serious
+     - Every clock gate is forced open while its domain is in reset, inside
+       ``rgf_clock_gate``.
+     - gate-level simulation from random and all-ones starts; four-state
+       reset simulation; bench reset runs
+   * - DR6
+     - An APB write of START is in flight when ``rst_n`` falls. After release
+       the clk side still sees the request and carries it out, although the
+       master was answered with PSLVERR.
+     - serious
+     - The clk side acts only on a request that rises after its reset ended.
+       The pclk side sees the clk side's reset through a synchronized flag
+       that resets to "in reset" and answers PSLVERR. Each reset lasts at
+       least 40 ns.
+     - bench run ``reset_apb`` (minimum-length reset in each pclk cycle of a
+       START write)
+   * - DR7
+     - A stream handshake completes at the edge where a reset starts, and an
+       APB access in the first cycle after ``presetn`` rises hangs or
+       completes without effect or error.
+     - serious
+     - Handshake outputs are flops of their own domain gated by the
+       synchronized reset. An access while either side is in reset, or in
+       the first cycle after, completes with PSLVERR.
+     - bench runs ``reset_clk`` and ``reset_apb``
+   * - DR8
+     - The tile outline sized from synthesis alone ends at 65 to 75%
+       utilization once scan, repair and the clock tree are in.
+     - serious
+     - The outline is sized for 58% in the final routed tile and confirmed
+       at placement.
+     - floorplan check in CI; tile run records
+   * - DR9
+     - Only M6 crosses the band over the 84 um of macro edge, and ports at
+       the south middle would add their nets to read data and network nets
+       across the central gap.
+     - serious
+     - Input stream and APB enter under the band's west end, the output
+       stream under its east end, with the I pairs west and G pairs east.
+     - top global-route congestion map and cut usage in the run records
+   * - DR10
+     - M6 is horizontal, so signal pins on the tile's north edge would be
+       reached against the layer's direction.
+     - minor
+     - Signal pins on M5, supply pins on M6.
+     - floorplan check (pin layers and sides)
+   * - DR11
+     - The top's own registers and alignment logic come near 16,000 cells
+       before the SRAM hold buffers and repeaters.
+     - minor
+     - The top is budgeted at 21,000 to 23,000 placed cells and TILES is set
+       from the first synthesis.
+     - cell counts in the first top placement record
+   * - DR12
+     - ``rst_n`` asserted asynchronously forces PREADY and PSLVERR inside the
+       master's setup window, so a lost write can be seen as a success, and
+       the stream handshakes drop between clk edges.
+     - serious
+     - Both resets are synchronized on assertion as well as release, and
+       every handshake output comes from flops of its own domain.
+     - bench runs ``reset_clk`` and ``reset_apb``; clock-domain crossing check
+   * - DR13
+     - After ``rst_n`` alone in the middle of an input tile, the packer
+       restarts at beat 0 and every later tile is misaligned without an
+       error.
+     - serious
+     - An early TLAST discards the partial tile and sets FRAMING, a missing
+       TLAST makes the packer discard beats up to the next TLAST, and the
+       output side's cut tile is recognized by the next TLAST's beat count.
+     - bench runs ``tlast`` and ``reset_clk``

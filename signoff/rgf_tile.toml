@@ -1,0 +1,21 @@
+include = "signoff/rgf_tile.limits.toml"
+design = "designs/rgf_tile.json"
+
+[files]
+synth = "build/flow/rgf_tile/results/asap7/rgf_tile/base/1_2_yosys.v"
+odb = "build/flow/rgf_tile/results/asap7/rgf_tile/base/6_final.odb"
+gds = "build/flow/rgf_tile/results/asap7/rgf_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/rgf_tile/rgf_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rgf_tile/rgf_tile_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and test_mode only opens the clock gates"
