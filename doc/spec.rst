@@ -46,6 +46,47 @@ and columns 8..67.
 The reference model in ``model/`` is the arithmetic's executable form and the
 testbench compares against it bit for bit.
 
+Worked example
+~~~~~~~~~~~~~~
+
+Take one window of a later pass with ``s = 1``, spatial weights 64, 52, 42,
+28, 22 and 12, and a map whose first four segments have bases 255, 219, 109
+and 0 and slopes -36, -110, -120 and -40. The guidance and input around the
+center (G 20, I 20) are, with dy = -2 on top and dx = -2 on the left::
+
+    G                        I
+    20  20  20  60  60       21  19  22  58  61
+    20  20  20  60  60       20  18  21  62  59
+    20  20  20  60  60       19  22  20  60  63
+    20  20  24  60  60       20  21  25  61  58
+    20  20  24  60 140       22  20  23  59 140
+
+Only four differences occur:
+
+===== ===== ===== ===== ===== =====
+d     q     k     f     m     r
+===== ===== ===== ===== ===== =====
+0     0     0     0     255   255
+4     2     0     2     250   250
+40    20    1     4     191   191
+120   60    3     12    -30   0
+===== ===== ===== ===== ===== =====
+
+At d = 4 the map term is ``(-36 * 2) >>> 4 = -5``, because the arithmetic
+shift rounds toward minus infinity (a truncating divide would give -4). At
+d = 120 the map falls below zero and the corner tap gets no weight. The tap
+weights are::
+
+    12  22  28  16   9
+    22  42  52  31  16
+    28  52  64  39  21
+    22  42  51  31  16
+    12  22  27  16   0
+
+For example, the tap right of the center has class 1 and r = 191, so
+``w = (52 * 191 + 128) >> 8 = 39``. The sums are SW = 693 and SWI = 22,221,
+and the output is ``floor(45,135 / 1,386) = 32`` (SWI / SW is 32.06).
+
 Strip walk and cycle budget
 ---------------------------
 

@@ -74,16 +74,19 @@ def check_map_saturates():
         assert high.m == 255 + (127 * f) // 16
         assert low.m == -8 * f
 
+    saturated = model.window_taps(*single_difference(table, 1000), False)[0]
+    assert (saturated.q, saturated.k, saturated.f) == (255, 15, 15), "difference 1000 at shift 0 must give q = 255"
+
     # the shift must floor, so a slope of -1 takes one step off every nonzero fraction
     for f in range(16):
         _, _, m = model.map_range(table, 32 + f)
         assert m == (100 if f == 0 else 99), f"base 100 slope -1 fraction {f} gave {m}"
 
 
-def single_difference(table, q):
-    """Window whose corner tap has guidance difference q and everything else 0."""
+def single_difference(table, difference):
+    """Window whose corner tap has the given guidance difference and every other tap none."""
     guidance = [[0] * TILE_SIZE for _ in range(TILE_SIZE)]
-    guidance[8][8] = q
+    guidance[8][8] = difference
     image = [[0] * TILE_SIZE for _ in range(TILE_SIZE)]
     return image, guidance, table, 10, 10
 
