@@ -1,0 +1,62 @@
+// Network register of one tile (E3), placed next to the tile's ports
+module rgf_net_slice (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        row_valid,
+  input  logic        row_guide,
+  input  logic [1:0]  row_pass,
+  input  logic [2:0]  row_code,
+  input  logic [79:0] row_i,
+  input  logic [79:0] row_g,
+  input  logic [15:0] row_center,
+
+  output logic        win_valid,
+  output logic [1:0]  win_pass,
+  output logic [2:0]  win_row,
+  output logic [79:0] win_i,
+  output logic [79:0] win_g,
+  output logic [15:0] center_g
+);
+
+  logic row_clk;
+  logic guide_clk;
+
+  rgf_clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (row_valid),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .gclk     (row_clk)
+  );
+
+  // Pass 1 reads no guidance, so the guidance half stays closed for it
+  rgf_clock_gate u_guide_gate (
+    .clk      (clk),
+    .enable   (row_valid && row_guide),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .gclk     (guide_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_valid <= 1'b0;
+    end else begin
+      win_valid <= row_valid;
+    end
+  end
+
+  always_ff @(posedge row_clk) begin
+    win_pass <= row_pass;
+    win_row <= row_code;
+    win_i <= row_i;
+  end
+
+  always_ff @(posedge guide_clk) begin
+    win_g <= row_g;
+    center_g <= row_center;
+  end
+
+endmodule
