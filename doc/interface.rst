@@ -42,11 +42,45 @@ beat, 19 beats a row, 1,444 beats in all. An output frame tile is the 60x60
 base layer, 15 beats a row, 900 beats in all. Both use the AXI4-Stream
 handshake: a beat moves at a clk edge where TVALID and TREADY are both 1.
 
+A typical job runs as follows. Software loads the four pass tables, writes the
+number of frame tiles to JOB_TILES, enables DONE in INT_ENABLE and writes START.
+The tile fetcher then sends the input tiles back to back, the engine returns one
+output tile per input tile in the same order, and ``irq`` rises when the last
+output beat of the job has been sent. Software clears DONE and may start the
+next job.
+
+APB accesses
+------------
+
+Every access is carried from ``pclk`` into ``clk`` and back by a four-phase
+request and acknowledge through two-flop synchronizers, so it is answered with
+wait states. With ``clk`` at 909 ps and ``pclk`` at 10 ns an access takes these
+numbers of pclk cycles, counting the setup phase:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10
+
+   * - access
+     - cycles
+   * - single access, read or write
+     - 5
+   * - access whose setup phase directly follows the previous access
+     - 6
+   * - access refused by the bridge around a reset (see "Resets")
+     - 2
+
+The extra cycle back to back is the bridge waiting for the previous acknowledge
+to fall before it raises the next request. A refusal for an unmapped address or
+a busy engine comes from the register block, so it takes the full 5 or 6 cycles.
+Bits 1:0 of ``apb_paddr`` are ignored.
+
 Registers
 ---------
 
 Addresses are byte offsets on the APB. Accesses to other addresses complete
-with PSLVERR, read data 0, and no effect.
+with PSLVERR, read data 0, and no effect. Every writable register and every
+status field resets to 0.
 
 ====== ============ ===== ===================================================
 offset name         type  fields
@@ -60,14 +94,79 @@ offset name         type  fields
 0x100  PASS_TABLE   R/W   pass p word k at ``0x100 + 0x40*p + 4*k``, p 0..3, k 0..9
 ====== ============ ===== ===================================================
 
+Bits not listed read as 0 and ignore writes. In word 1 of each pass table only
+bits 19:0 are stored (the shift and two spatial weights), so bits 31:20 read as
+0. Words 10 to 15 of each pass table are unmapped. The word layout is given in
+the specification, section "Pass table layout".
+
 A job processes JOB_TILES frame tiles back to back: it accepts that many input
 tiles on the input stream and sends that many output tiles. BUSY is 1 from
 START until the last output beat of the job has been sent; DONE is then set.
-A START with JOB_TILES = 0 sets DONE at once.
+A START with JOB_TILES = 0 sets DONE at once. STATUS bits 31:16 count the
+output tiles sent since the last START and keep their value after the job ends.
+A write to CTRL with bit 0 clear has no effect.
 
 While BUSY is 1, writes to CTRL, JOB_TILES and PASS_TABLE complete with
 PSLVERR and have no effect. Writes to INT_STATUS and INT_ENABLE are always
-accepted. A write to STATUS or INFO completes with PSLVERR.
+accepted. A write to STATUS or INFO completes with PSLVERR. Reads of every
+mapped register, the pass tables included, are accepted at any time.
+
+``irq`` is high while ``INT_STATUS & INT_ENABLE`` is not zero.
+
+Requests that meet
+------------------
+
+The outcome is fixed wherever two requests can reach one register or buffer in
+the same cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - APB write to CTRL, JOB_TILES or PASS_TABLE while BUSY
+     - PSLVERR and no effect. The running job is not disturbed.
+   * - START while BUSY
+     - PSLVERR and no effect. The job keeps its length and its counts.
+   * - INT_STATUS write-1-to-clear and a new DONE or FRAMING event in the
+       same clk cycle
+     - The new event wins, so the bit stays set and no event is lost.
+   * - INT_ENABLE write while an event is pending
+     - Accepted, and ``irq`` follows within 3 pclk cycles.
+   * - APB table write and a table load into the tiles
+     - They cannot meet, because table writes are refused while BUSY and the
+       tables are loaded into the tiles only during a job.
+   * - output packer and pass 4 on GB
+     - The packer starts after the last pass-4 write of its frame tile, and
+       pass 2 of the next frame tile does not start until the packer has
+       issued its last GB read.
+
+The pass tables therefore stay fixed for a whole job. The tile keeps two copies
+of the table and picks one per window row by the pass tag, as the
+specification describes in "Pass table layout". The sequencer fills the idle
+copy during the previous pass, so a job may use four different tables with no
+pause between passes.
+
+Each SRAM macro takes at most one access per clk cycle. Every buffer has one
+owner at a time:
+
+=========== =========================== ==========================================
+buffer      reads                       writes
+=========== =========================== ==========================================
+next I      none                        input packer, one word per two input beats
+current I   passes 1 to 4               none
+GA          passes 2 and 4              passes 1 and 3
+GB          pass 3, output packer       passes 2 and 4
+=========== =========================== ==========================================
+
+The two input buffers swap roles only when next I holds a whole tile and the
+sequencer takes it, at the earliest one cycle after the input packer's last
+write request. A
+pass that writes a guidance buffer starts only after the previous pass's last
+write to the buffer it reads, and the output packer and pass 4 are kept apart
+on GB as given in the table above. Every request reaches its macro at the same
+latency, so requests issued in different cycles never meet.
 
 Input tiles and TLAST
 ---------------------
@@ -79,17 +178,34 @@ FRAMING is set, and every following beat up to and including the next one with
 TLAST is accepted and discarded. This lets the engine find the start of the
 next tile after a reset of the engine alone in the middle of a tile.
 
+A TLAST that comes late is thus treated as a missing TLAST on beat 1,444
+followed by discarded beats. A tile that ends early sets FRAMING once, and so
+does a tile whose TLAST is missing, however many beats are discarded.
+
 ``s_axis_tready`` is 1 only while a job is running, the job still expects
 input tiles and the next-input buffer is free, or while beats are being
-discarded.
+discarded. Beats are discarded even after the job has taken all its tiles.
+
+Input back-pressure comes from the next-input buffer. After the last beat of a
+tile, ``s_axis_tready`` stays 0 until the engine takes that tile as its current
+input, which happens when it starts pass 1 of it. In sustained operation this
+is once every frame tile time (about 6,120 cycles at 16 tiles), and the fetcher
+sends the 1,444 beats of the next tile in between. The fetcher may drop TVALID
+between any two beats.
 
 Output tiles
 ------------
 
 The output packer sends each base layer as 900 beats with TLAST on the last
-one. After ``rst_n`` alone in the middle of an output tile, the rest of that
-tile is never sent. The next tile's TLAST then arrives more than 900 beats after
-the previous TLAST, which the receiving stage recognizes as a tile cut short; it
+one. It sends one beat a cycle while ``m_axis_tready`` stays 1, and any pattern
+of ``m_axis_tready`` is accepted: TVALID, TDATA and TLAST stay unchanged while a
+beat waits. A receiver that holds the stream off for long delays the engine,
+which does not start pass 2 of the next frame tile until the packer has read
+all of GB (at full rate this takes about 900 cycles).
+
+After ``rst_n`` alone in the middle of an output tile, the rest of that tile is
+never sent. The next tile's TLAST then arrives more than 900 beats after the
+previous TLAST, which the receiving stage recognizes as a tile cut short; it
 keeps only the last 900 beats before that TLAST.
 
 Resets
@@ -97,10 +213,16 @@ Resets
 
 Both resets are synchronized in their own clock, on assertion and on release,
 through two flops. A reset must be held low for at least 4 pclk cycles (40 ns).
-The handshake outputs (``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``,
-``apb_pslverr``) are driven from flops of their own domain and are forced to 0
-(``apb_pslverr`` to 1 during an access) by the synchronized reset, so they never
-change between clock edges.
+That covers the two synchronizer flops of either domain, and it gives the APB
+side time to see the engine side go down and withdraw a pending request before
+the engine side comes out of reset.
+
+The handshake outputs (``s_axis_tready``, ``m_axis_tvalid``, ``apb_pready``)
+are each a flop of their own domain ANDed with the synchronized reset, and
+``apb_pslverr`` and ``apb_prdata`` come from flops, so none of them changes
+between clock edges. A transfer completes normally at the first and second
+edge of its clock after its reset pin falls, and no transfer completes from
+the third edge on.
 
 ``rst_n`` alone
   A stream transfer completes normally at the first and second clk edges after
@@ -108,21 +230,29 @@ change between clock edges.
   ``s_axis_tready`` and ``m_axis_tvalid`` are 0 until a new job is started. The
   job is abandoned and every clk-domain register returns to its reset value,
   including the pass tables, JOB_TILES, INT_ENABLE and INT_STATUS. Software
-  reloads the tables after such a reset.
+  reloads the tables after such a reset. The input tile that was cut is
+  resynchronized by the TLAST rules above, so the first input tile after the
+  reset sets FRAMING unless the reset fell exactly between two tiles.
 
 ``presetn`` alone
-  The APB side returns to idle and ``irq`` is 0 while it is in reset. The
-  engine and its registers keep running. An access in progress when
-  ``presetn`` falls may or may not take effect.
+  The APB side returns to idle and ``irq`` is 0 from the third pclk edge
+  after ``presetn`` falls until the reset ends. ``apb_pready`` is 0 while the
+  APB side is in reset, so an access waits and then completes with PSLVERR
+  after the release. The engine and its registers keep running. An access in
+  progress when ``presetn`` falls may or may not take effect, whatever its
+  response.
 
 APB accesses around a reset
-  An access that starts while either domain is in reset, or in the first pclk
-  cycle after either reset rises, completes with PSLVERR and has no effect.
-  An access that starts 8 or more pclk cycles after both resets have risen
-  completes normally. Between these, either outcome is allowed, and an access
-  that completes with PSLVERR has no effect. An access that the clk side had
-  already carried out when ``rst_n`` fell may complete with OKAY, and the reset
-  then clears what it wrote.
+  An access whose setup phase falls while either domain is in reset, or in
+  the first pclk cycle after either reset pin rises, completes with PSLVERR
+  and has no effect. An access that starts 8 or more pclk cycles after both
+  resets have risen completes normally. Between these, either outcome is
+  allowed (at the nominal clocks the first access to complete normally starts
+  in the third pclk cycle after ``rst_n`` rises or the fourth after
+  ``presetn`` rises). An access that is in flight when ``rst_n`` falls
+  completes with OKAY or PSLVERR. It is never carried out after the reset
+  ends, and if the engine side carried it out before the reset, the reset
+  clears what it wrote.
 
 ``irq`` follows the clk-domain interrupt level through a two-flop
-synchronizer, so it rises or falls 2 to 3 pclk cycles after the event.
+synchronizer, so it rises or falls 1 to 3 pclk cycles after the event.

@@ -39,8 +39,8 @@ module rgf_out_packer (
   logic [9:0] next_word_q;
 
   // read issue
-  // Four words must be in flight or buffered to keep one beat a cycle: a
-  // credit returns five edges after its read was issued.
+  // A read holds its buffer credit for six cycles, from the issue decision to
+  // the pop of its second beat, so four credits are needed for one beat a cycle.
   logic       active_q;
   logic       orq_valid_q;
   logic [9:0] orq_word_q;
