@@ -1,7 +1,7 @@
 // Rolling-guidance filter tile
-// A window row enters every cycle, and its five taps go through the level,
-// segment lookup, range weight, tap weight and product stages before the row
-// is added into the window sums, which are kept in carry-save form. Two
+// A window row enters every cycle, and its five taps go through the
+// difference, segment lookup, range weight, tap weight and product stages
+// before the row is added into the window sums, kept in carry-save form. Two
 // dividers take alternate windows, so each has ten cycles for its sixteen
 // quotient bits. Every stage that reads the pass table picks the copy by bit 0
 // of the row's pass tag.
@@ -60,12 +60,14 @@ module rgf_tile (
   logic [1:0][15:0][7:0] table_slope;
   logic [1:0][15:0]      table_overflow_mask;
 
-  logic       level_clock;
-  logic       level_valid_q;
-  logic [1:0] level_pass_q;
-  logic       level_first_q;
-  logic       level_last_q;
-  logic [1:0] level_distance_q;
+  logic        difference_clock;
+  logic        difference_valid_q;
+  logic [1:0]  difference_pass_q;
+  logic        difference_first_q;
+  logic        difference_last_q;
+  logic [1:0]  difference_distance_q;
+  logic [3:0]  difference_shift_q;
+  logic [15:0] difference_overflow_mask_q;
 
   logic       lookup_clock;
   logic       lookup_valid_q;
@@ -152,8 +154,8 @@ module rgf_tile (
 
   // Ungated flops
   // Only the reset, the row strobe and the table strobe see every clock edge.
-  // The strobes take the reset from the port, so a row or table word is
-  // accepted in the first cycle after reset like everywhere else in the top.
+  // The two strobes are reset from the port rather than from reset_q, so the
+  // tile takes a row or table word in the first cycle after rst_n rises.
   always_ff @(posedge clk) begin
     reset_q <= rst_n;
   end
@@ -175,7 +177,7 @@ module rgf_tile (
                      | tbl_we
                      | input_valid_q
                      | table_write_q
-                     | level_valid_q
+                     | difference_valid_q
                      | lookup_valid_q
                      | range_valid_q
                      | weight_valid_q
@@ -246,7 +248,7 @@ module rgf_tile (
   always @(posedge clk) begin
     if (reset_q && table_write_q) begin
       assert (!(input_valid_q && input_pass_q[0] == table_copy_q));
-      assert (!(level_valid_q && level_pass_q[0] == table_copy_q));
+      assert (!(difference_valid_q && difference_pass_q[0] == table_copy_q));
       assert (!(lookup_valid_q && lookup_pass_q[0] == table_copy_q));
       assert (!(range_valid_q && range_pass_q[0] == table_copy_q));
     end
@@ -258,43 +260,45 @@ module rgf_tile (
   end
 
   // Stage controls and table copies
+  // The shift is picked and registered with the difference stage, which
+  // keeps the copy selection off the shift and segment lookup path.
   assign row_distance = (input_row_q == 3'd0) ? 2'd0 :
                         (input_row_q == 3'd2 || input_row_q == 3'd3) ? 2'd1 : 2'd2;
 
-  assign active_shift = table_shift[level_pass_q[0]];
-  assign active_overflow_mask = table_overflow_mask[level_pass_q[0]];
-  assign active_base = table_base[level_pass_q[0]];
-  assign active_slope = table_slope[level_pass_q[0]];
+  assign active_shift = table_shift[input_pass_q[0]];
+  assign active_overflow_mask = table_overflow_mask[input_pass_q[0]];
+  assign active_base = table_base[difference_pass_q[0]];
+  assign active_slope = table_slope[difference_pass_q[0]];
   assign constant_guidance = lookup_pass_q == 2'd0;
   assign active_spatial = table_spatial[lookup_pass_q[0]];
 
   always_ff @(posedge root_clock) begin
     if (!reset_q) begin
-      level_valid_q <= 1'b0;
+      difference_valid_q <= 1'b0;
       lookup_valid_q <= 1'b0;
       range_valid_q <= 1'b0;
       weight_valid_q <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
-      level_valid_q <= input_valid_q;
-      lookup_valid_q <= level_valid_q;
+      difference_valid_q <= input_valid_q;
+      lookup_valid_q <= difference_valid_q;
       range_valid_q <= lookup_valid_q;
       weight_valid_q <= range_valid_q;
       product_valid_q <= weight_valid_q;
     end
   end
 
-  rgf_clock_gate u_level_gate (
+  rgf_clock_gate u_difference_gate (
     .clk      (root_clock),
     .enable   (input_valid_q),
     .rst_n    (reset_q),
     .test_mode(test_mode),
-    .gclk     (level_clock)
+    .gclk     (difference_clock)
   );
 
   rgf_clock_gate u_lookup_gate (
     .clk      (root_clock),
-    .enable   (level_valid_q),
+    .enable   (difference_valid_q),
     .rst_n    (reset_q),
     .test_mode(test_mode),
     .gclk     (lookup_clock)
@@ -324,18 +328,20 @@ module rgf_tile (
     .gclk     (product_clock)
   );
 
-  always_ff @(posedge level_clock) begin
-    level_pass_q <= input_pass_q;
-    level_first_q <= input_row_q == 3'd0;
-    level_last_q <= input_row_q == 3'd4;
-    level_distance_q <= row_distance;
+  always_ff @(posedge difference_clock) begin
+    difference_pass_q <= input_pass_q;
+    difference_first_q <= input_row_q == 3'd0;
+    difference_last_q <= input_row_q == 3'd4;
+    difference_distance_q <= row_distance;
+    difference_shift_q <= active_shift;
+    difference_overflow_mask_q <= active_overflow_mask;
   end
 
   always_ff @(posedge lookup_clock) begin
-    lookup_pass_q <= level_pass_q;
-    lookup_first_q <= level_first_q;
-    lookup_last_q <= level_last_q;
-    lookup_distance_q <= level_distance_q;
+    lookup_pass_q <= difference_pass_q;
+    lookup_first_q <= difference_first_q;
+    lookup_last_q <= difference_last_q;
+    lookup_distance_q <= difference_distance_q;
   end
 
   always_ff @(posedge range_clock) begin
@@ -364,7 +370,7 @@ module rgf_tile (
   // Taps
   for (genvar t = 0; t < 5; t++) begin : g_tap
     rgf_tile_tap u_tap (
-      .level_clock      (level_clock),
+      .difference_clock      (difference_clock),
       .lookup_clock     (lookup_clock),
       .range_clock      (range_clock),
       .weight_clock     (weight_clock),
@@ -372,8 +378,8 @@ module rgf_tile (
       .guidance         (input_guidance_q[16*t +: 16]),
       .center_guidance  (input_center_q),
       .intensity        (input_intensity_q[16*t +: 16]),
-      .shift            (active_shift),
-      .overflow_mask    (active_overflow_mask),
+      .shift            (difference_shift_q),
+      .overflow_mask    (difference_overflow_mask_q),
       .base             (active_base),
       .slope            (active_slope),
       .constant_guidance(constant_guidance),

@@ -1,6 +1,6 @@
 // One tap of the filter tile: range weight, tap weight and product
 module rgf_tile_tap (
-  input  logic             level_clock,
+  input  logic             difference_clock,
   input  logic             lookup_clock,
   input  logic             range_clock,
   input  logic             weight_clock,
@@ -24,7 +24,7 @@ module rgf_tile_tap (
   logic [16:0] difference_down;
   logic [15:0] difference;
   logic [15:0] difference_q;
-  logic [15:0] intensity_level;
+  logic [15:0] intensity_difference;
 
   logic [15:0] shifted;
   logic        overflow;
@@ -66,9 +66,9 @@ module rgf_tile_tap (
   assign difference_down = {1'b0, center_guidance} - {1'b0, guidance};
   assign difference = difference_up[16] ? difference_down[15:0] : difference_up[15:0];
 
-  always_ff @(posedge level_clock) begin
+  always_ff @(posedge difference_clock) begin
     difference_q <= difference;
-    intensity_level <= intensity;
+    intensity_difference <= intensity;
   end
 
   // Shift, saturation and segment lookup
@@ -81,7 +81,7 @@ module rgf_tile_tap (
     base_q <= base[segment];
     slope_q <= slope[segment];
     fraction_q <= level[3:0];
-    intensity_lookup <= intensity_level;
+    intensity_lookup <= intensity_difference;
   end
 
   // Piecewise-linear map
