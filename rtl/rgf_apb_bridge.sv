@@ -69,7 +69,7 @@ module rgf_apb_bridge (
   logic [31:0] response_data;
   logic        response_error;
 
-  // pclk side: clk side status
+  // pclk side: engine status
   // The acknowledge copy starts at 1 so that after presetn the bridge waits
   // to see the acknowledge low before it raises a new request.
   rgf_sync #(
