@@ -1,0 +1,26 @@
+// Behavioural stand-in for the kit SRAM, used by the project's own bench runs
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // A cycle without ce_in leaves garbage on rd_out, so the design must not
+  // rely on read data being held.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+endmodule
