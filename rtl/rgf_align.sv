@@ -2,7 +2,7 @@
 // The read controls follow their request by two cycles to meet the macro data.
 // Each row selects its buffer, rotates the three lanes into word order by the
 // lane of the group's first word, and drops the pixel offset, keeping TILES+4
-// pixels of I and of guidance. The center row's guidance is held for the window.
+// pixels of I and of guidance.
 module rgf_align #(
   parameter int TILES = 16
 ) (
@@ -28,13 +28,20 @@ module rgf_align #(
   output logic [1:0]                 row_pass,
   output logic [2:0]                 row_code,
   output logic [(TILES+4)*16-1:0]    row_i,
-  output logic [(TILES+4)*16-1:0]    row_g,
-  output logic [TILES*16-1:0]        row_center
+  output logic [(TILES+4)*16-1:0]    row_g
 );
 
   localparam int WIDTH = TILES + 4;
 
+  // Offsets that occur, in pixel pairs. At TILES = 16 the I reads start at
+  // pixel 0, 2 or 4 and the guidance reads at 0 or 2, so the other inputs of
+  // the offset select are left out.
+  localparam logic [3:0] INPUT_OFFSETS = (TILES == 16) ? 4'b0111 : 4'b1111;
+  localparam logic [3:0] GUIDE_OFFSETS = (TILES == 16) ? 4'b0011 : 4'b1111;
+
   // Control delay to the data cycle
+  // The selects are decoded to one-hot on the way, so the data path below is
+  // plain AND-OR behind the macro outputs.
   typedef struct packed {
     logic       guide;
     logic [1:0] pass;
@@ -47,9 +54,30 @@ module rgf_align #(
     logic [1:0] guide_offset;
   } control_t;
 
+  typedef struct packed {
+    logic       guide;
+    logic [1:0] pass;
+    logic [2:0] code;
+    logic [1:0] input_buffer;
+    logic [2:0] input_lane;
+    logic [3:0] input_offset;
+    logic [1:0] guide_buffer;
+    logic [2:0] guide_lane;
+    logic [3:0] guide_offset;
+  } select_t;
+
+  function automatic logic [2:0] lane_select(input logic [1:0] lane);
+    lane_select = 3'b001 << lane;
+  endfunction
+
+  function automatic logic [3:0] offset_select(input logic [1:0] offset, input logic [3:0] offsets);
+    offset_select = (4'b0001 << offset) & offsets;
+  endfunction
+
   control_t   request;
   control_t   access_q;
-  control_t   data_q;
+  select_t    select;
+  select_t    data_q;
   logic       access_valid_q;
   logic       data_valid_q;
   logic       control_clk;
@@ -63,6 +91,16 @@ module rgf_align #(
   assign request.guide_buffer = read_guide_buffer;
   assign request.guide_lane = read_guide_lane;
   assign request.guide_offset = read_guide_offset;
+
+  assign select.guide = access_q.guide;
+  assign select.pass = access_q.pass;
+  assign select.code = access_q.code;
+  assign select.input_buffer = {access_q.input_buffer, !access_q.input_buffer};
+  assign select.input_lane = lane_select(access_q.input_lane);
+  assign select.input_offset = offset_select(access_q.input_offset, INPUT_OFFSETS);
+  assign select.guide_buffer = {access_q.guide_buffer, !access_q.guide_buffer};
+  assign select.guide_lane = lane_select(access_q.guide_lane);
+  assign select.guide_offset = offset_select(access_q.guide_offset, GUIDE_OFFSETS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,55 +125,55 @@ module rgf_align #(
       access_q <= request;
     end
     if (access_valid_q) begin
-      data_q <= access_q;
+      data_q <= select;
     end
   end
 
-  // Word order and pixel offset
+  // Buffer, word order and pixel offset
   function automatic logic [WIDTH*16-1:0] align(
-    input logic [383:0] lanes,
-    input logic [1:0]   lane,
-    input logic [1:0]   offset
+    input logic [767:0] buffers,
+    input logic [1:0]   buffer,
+    input logic [2:0]   lane,
+    input logic [3:0]   offset,
+    input logic [3:0]   offsets
   );
-    logic [383:0] group;
+    logic [127:0] lanes [3];
     logic [127:0] word [3];
+    logic [383:0] group;
+    logic [15:0]  pixel;
+    for (int l = 0; l < 3; l++) begin
+      lanes[l] = ({128{buffer[0]}} & buffers[l*128 +: 128]) | ({128{buffer[1]}} & buffers[384 + l*128 +: 128]);
+    end
     for (int k = 0; k < 3; k++) begin
-      case ((3'(lane) + 3'(k)) % 3'd3)
-        3'd0: word[k] = lanes[127:0];
-        3'd1: word[k] = lanes[255:128];
-        default: word[k] = lanes[383:256];
-      endcase
+      word[k] = '0;
+      for (int m = 0; m < 3; m++) begin
+        word[k] = word[k] | ({128{lane[m]}} & lanes[(m + k) % 3]);
+      end
     end
     group = {word[2], word[1], word[0]};
-    align = '0;
     for (int j = 0; j < WIDTH; j++) begin
+      pixel = '0;
       for (int o = 0; o < 4; o++) begin
-        if (j + 2 * o < 24 && offset == 2'(o)) begin
-          align[j*16 +: 16] = group[(j + 2 * o)*16 +: 16];
+        if (offsets[o] && j + 2 * o < 24) begin
+          pixel = pixel | ({16{offset[o]}} & group[(j + 2 * o)*16 +: 16]);
         end
       end
+      align[j*16 +: 16] = pixel;
     end
   endfunction
 
-  logic [383:0]        input_lanes;
-  logic [383:0]        guide_lanes;
   logic [WIDTH*16-1:0] aligned_i;
   logic [WIDTH*16-1:0] aligned_g;
 
-  assign input_lanes = data_q.input_buffer ? macro_data[767:384] : macro_data[383:0];
-  assign guide_lanes = data_q.guide_buffer ? macro_data[1535:1152] : macro_data[1151:768];
-  assign aligned_i = align(input_lanes, data_q.input_lane, data_q.input_offset);
-  assign aligned_g = align(guide_lanes, data_q.guide_lane, data_q.guide_offset);
+  assign aligned_i = align(macro_data[767:0], data_q.input_buffer, data_q.input_lane, data_q.input_offset, INPUT_OFFSETS);
+  assign aligned_g = align(macro_data[1535:768], data_q.guide_buffer, data_q.guide_lane, data_q.guide_offset, GUIDE_OFFSETS);
 
   // E2 registers
   logic input_clk;
   logic guide_clk;
-  logic center_clk;
   logic guide_load;
-  logic center_load;
 
   assign guide_load = data_valid_q && data_q.guide;
-  assign center_load = guide_load && (data_q.code == 3'd0);
 
   rgf_clock_gate u_input_gate (
     .clk      (clk),
@@ -151,14 +189,6 @@ module rgf_align #(
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .gclk     (guide_clk)
-  );
-
-  rgf_clock_gate u_center_gate (
-    .clk      (clk),
-    .enable   (center_load),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .gclk     (center_clk)
   );
 
   always_ff @(posedge clk) begin
@@ -178,10 +208,6 @@ module rgf_align #(
 
   always_ff @(posedge guide_clk) begin
     row_g <= aligned_g;
-  end
-
-  always_ff @(posedge center_clk) begin
-    row_center <= aligned_g[2*16 +: TILES*16];
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Twelve macros in four buffers, their request routing and address registers.
-// Word n of a buffer lives in lane n mod 3 at address n div 3. Every request
-// is routed to its lane in the request cycle and registered at the macro (E0),
-// so each requester reaches the array at the second edge and sees its read
-// data in the cycle after that. The input buffers swap roles by a pointer.
+// Word n of a buffer lives in lane n mod 3 at address n div 3, so a group of
+// three words starting at lane k takes address a in lanes k..2 and a+1 below k.
+// Every request is routed to its lane in the request cycle and registered at
+// the macro (E0), so each requester reaches the array at the second edge and
+// sees its read data in the cycle after that.
 module rgf_buffers (
   input  logic          clk,
   input  logic          rst_n,
@@ -19,17 +20,12 @@ module rgf_buffers (
   input  logic [7:0]    read_guide_address,
   input  logic [1:0]    read_guide_lane,
 
-  input  logic          write_valid,
-  input  logic          write_buffer,
-  input  logic [7:0]    write_address,
-  input  logic [1:0]    write_lane,
-  input  logic [1:0]    write_mask,
-  input  logic [255:0]  write_data,
-
-  input  logic          merge_valid,
-  input  logic          merge_buffer,
-  input  logic [7:0]    merge_address,
-  input  logic [1:0]    merge_lane,
+  input  logic          store_valid,
+  input  logic          store_write,
+  input  logic          store_buffer,
+  input  logic [7:0]    store_address,
+  input  logic [1:0]    store_lane,
+  input  logic [127:0]  store_data,
   output logic [63:0]   merge_data,
 
   input  logic          inw_valid,
@@ -43,16 +39,21 @@ module rgf_buffers (
   output logic [1535:0] macro_data
 );
 
-  localparam int REQUESTERS = 6;
-
-  function automatic logic [7:0] word_address(input logic [9:0] word);
-    word_address = 8'((word * 20'd683) >> 11);
-  endfunction
-
-  function automatic logic [1:0] word_lane(input logic [9:0] word);
-    logic [9:0] base;
-    base = 10'(word_address(word) * 10'd3);
-    word_lane = 2'(word - base);
+  // Word index to address and lane by long division in base 4, one digit a
+  // step, which is much shallower than a divider or a multiply by 683. The
+  // top digit leaves no quotient because words stay below 768.
+  function automatic logic [9:0] word_place(input logic [9:0] word);
+    logic [1:0] remainder;
+    logic [3:0] partial;
+    logic [7:0] quotient;
+    remainder = 2'(word[9:8] % 2'd3);
+    quotient = '0;
+    for (int i = 3; i >= 0; i--) begin
+      partial = {remainder, word[2*i +: 2]};
+      quotient[2*i +: 2] = 2'(partial / 4'd3);
+      remainder = 2'(partial % 4'd3);
+    end
+    word_place = {quotient, remainder};
   endfunction
 
   // Role pointer
@@ -69,13 +70,9 @@ module rgf_buffers (
   logic [1:0] inw_lane;
   logic [7:0] orq_address;
   logic [1:0] orq_lane;
-  logic [1:0] write_next_lane;
 
-  assign inw_address = word_address(inw_word);
-  assign inw_lane = word_lane(inw_word);
-  assign orq_address = word_address(orq_word);
-  assign orq_lane = word_lane(orq_word);
-  assign write_next_lane = (write_lane == 2'd2) ? 2'd0 : write_lane + 2'd1;
+  assign {inw_address, inw_lane} = word_place(inw_word);
+  assign {orq_address, orq_lane} = word_place(orq_word);
 
   // Input write data
   logic         inw_clk;
@@ -97,11 +94,14 @@ module rgf_buffers (
   logic       orq_valid_q;
   logic [1:0] orq_lane_q;
   logic [1:0] orq_lane_qq;
+  logic       merge_valid;
   logic       merge_valid_q;
   logic       merge_buffer_q;
   logic [1:0] merge_lane_q;
   logic       merge_buffer_qq;
   logic [1:0] merge_lane_qq;
+
+  assign merge_valid = store_valid && !store_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,8 +121,8 @@ module rgf_buffers (
       orq_lane_qq <= orq_lane_q;
     end
     if (merge_valid) begin
-      merge_buffer_q <= merge_buffer;
-      merge_lane_q <= merge_lane;
+      merge_buffer_q <= store_buffer;
+      merge_lane_q <= store_lane;
     end
     if (merge_valid_q) begin
       merge_buffer_qq <= merge_buffer_q;
@@ -131,6 +131,7 @@ module rgf_buffers (
   end
 
   logic [127:0] lane_data [4][3];
+  logic [127:0] merge_word [3];
 
   always_comb begin
     orq_data = lane_data[3][0];
@@ -142,76 +143,55 @@ module rgf_buffers (
   end
 
   always_comb begin
-    merge_data = lane_data[{1'b1, merge_buffer_qq}][0][63:0];
+    for (int l = 0; l < 3; l++) begin
+      merge_word[l] = merge_buffer_qq ? lane_data[3][l] : lane_data[2][l];
+    end
+    merge_data = merge_word[0][63:0];
     if (merge_lane_qq == 2'd1) begin
-      merge_data = lane_data[{1'b1, merge_buffer_qq}][1][63:0];
+      merge_data = merge_word[1][63:0];
     end else if (merge_lane_qq == 2'd2) begin
-      merge_data = lane_data[{1'b1, merge_buffer_qq}][2][63:0];
+      merge_data = merge_word[2][63:0];
     end
   end
 
+  // Macros
   for (genvar b = 0; b < 4; b++) begin : g_buffer
+    localparam logic SIDE = 1'(b % 2);
+
     logic [2:0] access;
     logic [2:0] active;
     logic       buffer_clk;
     logic       address_clk;
 
     for (genvar l = 0; l < 3; l++) begin : g_lane
-      logic [REQUESTERS-1:0] request;
-      logic                  write;
-      logic [7:0]            address;
-
-      logic                  enable_q;
-      logic                  write_q;
-      logic [7:0]            address_q;
-      logic [127:0]          wdata;
-
-      localparam logic       SIDE = 1'(b % 2);
       localparam logic [1:0] LANE = 2'(l);
 
-      // Requests for this macro
+      logic [2:0]   request;
+      logic         write;
+      logic [7:0]   address;
+      logic [127:0] wdata;
+
+      logic         enable_q;
+      logic         write_q;
+      logic [7:0]   address_q;
+
       if (b < 2) begin : g_input
         assign request[0] = read_valid && (current_input == SIDE);
         assign request[1] = inw_valid && (current_input != SIDE) && (inw_lane == LANE);
-        assign request[5:2] = '0;
+        assign request[2] = 1'b0;
         assign write = request[1];
         assign address = request[1] ? inw_address
                                     : read_input_address + {7'd0, (LANE < read_input_lane)};
         assign wdata = inw_data_q;
       end else begin : g_guide
         assign request[0] = read_valid && read_guide && (read_guide_buffer == SIDE);
-        assign request[1] = write_valid && (write_buffer == SIDE) && write_mask[0] && (write_lane == LANE);
-        assign request[2] = write_valid && (write_buffer == SIDE) && write_mask[1] && (write_next_lane == LANE);
-        assign request[3] = merge_valid && (merge_buffer == SIDE) && (merge_lane == LANE);
-        assign request[4] = (b == 3) && orq_valid && (orq_lane == LANE);
-        assign request[5] = 1'b0;
-        logic select_high;
-
-        assign write = request[1] || request[2];
-        assign select_high = request[2];
-        always_comb begin
-          if (request[0]) begin
-            address = read_guide_address + {7'd0, (LANE < read_guide_lane)};
-          end else if (request[1]) begin
-            address = write_address;
-          end else if (request[2]) begin
-            address = write_address + {7'd0, (LANE < write_lane)};
-          end else if (request[3]) begin
-            address = merge_address;
-          end else begin
-            address = orq_address;
-          end
-        end
-
-        logic select_high_q;
-
-        always_ff @(posedge address_clk) begin
-          if (access[l]) begin
-            select_high_q <= select_high;
-          end
-        end
-
-        assign wdata = select_high_q ? write_data[255:128] : write_data[127:0];
+        assign request[1] = store_valid && (store_buffer == SIDE) && (store_lane == LANE);
+        assign request[2] = (b == 3) && orq_valid && (orq_lane == LANE);
+        assign write = request[1] && store_write;
+        assign address = request[0] ? read_guide_address + {7'd0, (LANE < read_guide_lane)}
+                       : request[1] ? store_address
+                       : orq_address;
+        assign wdata = store_data;
       end
 
       assign access[l] = |request;
@@ -234,10 +214,8 @@ module rgf_buffers (
       end
 
       always_ff @(posedge address_clk) begin
-        if (access[l]) begin
-          write_q <= write;
-          address_q <= address;
-        end
+        write_q <= write;
+        address_q <= address;
       end
 
       rgf_sram u_sram (

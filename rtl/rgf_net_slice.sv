@@ -1,4 +1,6 @@
-// Network register of one tile (E3), placed next to the tile's ports
+// Network register of one tile (E3), placed next to the tile's ports.
+// The center guidance is taken from the center row (row code 0) and held for
+// the rest of the window, so it reaches the tile with every row.
 module rgf_net_slice (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +12,6 @@ module rgf_net_slice (
   input  logic [2:0]  row_code,
   input  logic [79:0] row_i,
   input  logic [79:0] row_g,
-  input  logic [15:0] row_center,
 
   output logic        win_valid,
   output logic [1:0]  win_pass,
@@ -22,6 +23,7 @@ module rgf_net_slice (
 
   logic row_clk;
   logic guide_clk;
+  logic center_clk;
 
   rgf_clock_gate u_row_gate (
     .clk      (clk),
@@ -40,6 +42,14 @@ module rgf_net_slice (
     .gclk     (guide_clk)
   );
 
+  rgf_clock_gate u_center_gate (
+    .clk      (clk),
+    .enable   (row_valid && row_guide && row_code == 3'd0),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .gclk     (center_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
@@ -56,7 +66,10 @@ module rgf_net_slice (
 
   always_ff @(posedge guide_clk) begin
     win_g <= row_g;
-    center_g <= row_center;
+  end
+
+  always_ff @(posedge center_clk) begin
+    center_g <= row_g[47:32];
   end
 
 endmodule

@@ -1,9 +1,10 @@
 // Strip, row and window walk of the four passes, pass changes and table loads.
 // A counter stage walks pass, strip, center row and row code and issues one
-// window row a cycle; two register stages turn each row into the word group,
-// macro lane and pixel offset of its I and guidance reads. Before passes 2 to
-// 4 the walk waits until the writer reports the previous pass written, and the
-// table of the pass after next is loaded into the copy freed by the pass before.
+// window row a cycle. Three register stages turn each row into the address,
+// lane and pixel offset of its I and guidance reads, so the read requests and
+// the swap strobe leave from flops. Before passes 2 to 4 the walk waits until
+// the writer reports the previous pass written, and the table of the next pass
+// is loaded into the copy that the pass before the current one has released.
 module rgf_sequencer #(
   parameter int TILES = 16
 ) (
@@ -93,17 +94,20 @@ module rgf_sequencer #(
     strip_pair = 6'(TILES / 2) * {3'd0, strip};
   endfunction
 
-  // Word index 10*row + word as macro address and lane
-  function automatic logic [9:0] locate(input logic [6:0] row, input logic [3:0] word);
-    logic [7:0] sum;
-    logic [7:0] quotient;
+  // Word 10*row + word lies at address 3*row + (row + word) div 3, in lane
+  // (row + word) mod 3. The division is done in base 4, one digit a step.
+  function automatic logic [7:0] place(input logic [6:0] sum);
     logic [1:0] remainder;
-    logic [7:0] address;
-    sum = {1'b0, row} + {4'd0, word};
-    quotient = 8'((sum * 16'd171) >> 9);
-    remainder = 2'(sum - 8'(quotient * 8'd3));
-    address = 8'({1'b0, row} * 8'd3) + quotient;
-    locate = {address, remainder};
+    logic [3:0] partial;
+    logic [5:0] quotient;
+    remainder = {1'b0, sum[6]};
+    quotient = '0;
+    for (int i = 2; i >= 0; i--) begin
+      partial = {remainder, sum[2*i +: 2]};
+      quotient[2*i +: 2] = 2'(partial / 4'd3);
+      remainder = 2'(partial % 4'd3);
+    end
+    place = {quotient, remainder};
   endfunction
 
   // Walk state
@@ -311,10 +315,15 @@ module rgf_sequencer #(
   end
 
   always_ff @(posedge table_clk) begin
-    if (loading_q) begin
-      tbl_copy <= load_tag_q[0];
-      tbl_addr <= load_word_q;
-      tbl_data <= tbl_rd_data;
+    tbl_copy <= load_tag_q[0];
+    tbl_addr <= load_word_q;
+    tbl_data <= tbl_rd_data;
+  end
+
+  // A pass starts only with its table loaded, so no load is left waiting
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      start_after_load: assert (!(start_pass && load_pending_q));
     end
   end
 
@@ -324,23 +333,22 @@ module rgf_sequencer #(
   // Row stage
   logic       row_valid_q;
   logic       row_swap_q;
+  logic       row_push_q;
   logic [1:0] row_pass_q;
   logic [2:0] row_code_q;
   logic [6:0] row_index_q;
+  logic [6:0] row_center_q;
   logic [3:0] row_input_word_q;
   logic [1:0] row_input_offset_q;
   logic [3:0] row_guide_word_q;
   logic [1:0] row_guide_offset_q;
-  logic       row_push_q;
-  logic [9:0] row_window_q;
+  logic [3:0] row_window_word_q;
   logic       row_odd_q;
-  logic       row_single_q;
   logic       row_last_q;
 
   logic [6:0] window_row;
   logic [6:1] input_slot;
   logic [6:1] guide_slot;
-  logic [3:0] write_word;
 
   always_comb begin
     case (code_q)
@@ -354,7 +362,6 @@ module rgf_sequencer #(
 
   assign input_slot = strip_pair(strip_q) + {3'd0, first_pair(pass_q)} + 6'd1;
   assign guide_slot = strip_pair(strip_q) + {5'd0, guide_pair(pass_q)};
-  assign write_word = 4'(strip_pair(strip_q) >> 2);
 
   logic row_clk;
 
@@ -382,14 +389,67 @@ module rgf_sequencer #(
     row_pass_q <= pass_q;
     row_code_q <= code_q;
     row_index_q <= window_row;
+    row_center_q <= row_q;
     row_input_word_q <= input_slot[6:3];
     row_input_offset_q <= input_slot[2:1];
     row_guide_word_q <= guide_slot[6:3];
     row_guide_offset_q <= guide_slot[2:1];
-    row_window_q <= locate(row_q, write_word);
+    row_window_word_q <= 4'(strip_pair(strip_q) >> 2);
     row_odd_q <= (TILES == 12) && strip_q[0];
-    row_single_q <= (write_word == 4'd9);
     row_last_q <= pass_end;
+  end
+
+  // Place stage
+  logic       place_valid_q;
+  logic       place_swap_q;
+  logic       place_push_q;
+  logic [1:0] place_pass_q;
+  logic [2:0] place_code_q;
+  logic [7:0] place_triple_q;
+  logic [7:0] place_input_q;
+  logic [7:0] place_guide_q;
+  logic [1:0] place_input_offset_q;
+  logic [1:0] place_guide_offset_q;
+  logic [7:0] place_window_triple_q;
+  logic [7:0] place_window_q;
+  logic       place_odd_q;
+  logic       place_single_q;
+  logic       place_last_q;
+  logic       place_clk;
+
+  rgf_clock_gate u_place_gate (
+    .clk      (clk),
+    .enable   (row_valid_q),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .gclk     (place_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid_q <= 1'b0;
+      place_swap_q <= 1'b0;
+      place_push_q <= 1'b0;
+    end else begin
+      place_valid_q <= row_valid_q;
+      place_swap_q <= row_swap_q;
+      place_push_q <= row_push_q;
+    end
+  end
+
+  always_ff @(posedge place_clk) begin
+    place_pass_q <= row_pass_q;
+    place_code_q <= row_code_q;
+    place_triple_q <= 8'(row_index_q * 2'd3);
+    place_input_q <= place(row_index_q + {3'd0, row_input_word_q});
+    place_guide_q <= place(row_index_q + {3'd0, row_guide_word_q});
+    place_input_offset_q <= row_input_offset_q;
+    place_guide_offset_q <= row_guide_offset_q;
+    place_window_triple_q <= 8'(row_center_q * 2'd3);
+    place_window_q <= place(row_center_q + {3'd0, row_window_word_q});
+    place_odd_q <= row_odd_q;
+    place_single_q <= (row_window_word_q == 4'd9);
+    place_last_q <= row_last_q;
   end
 
   // Request stage
@@ -397,7 +457,7 @@ module rgf_sequencer #(
 
   rgf_clock_gate u_request_gate (
     .clk      (clk),
-    .enable   (row_valid_q),
+    .enable   (place_valid_q),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .gclk     (request_clk)
@@ -409,26 +469,29 @@ module rgf_sequencer #(
       swap <= 1'b0;
       window_push <= 1'b0;
     end else begin
-      read_valid <= row_valid_q;
-      swap <= row_swap_q;
-      window_push <= row_push_q;
+      read_valid <= place_valid_q;
+      swap <= place_swap_q;
+      window_push <= place_push_q;
     end
   end
 
   always_ff @(posedge request_clk) begin
-    read_pass <= row_pass_q;
-    read_code <= row_code_q;
-    {read_input_address, read_input_lane} <= locate(row_index_q, row_input_word_q);
-    read_input_offset <= row_input_offset_q;
-    read_guide <= (row_pass_q != 2'd0);
-    read_guide_buffer <= (row_pass_q == 2'd2);
-    {read_guide_address, read_guide_lane} <= locate(row_index_q, row_guide_word_q);
-    read_guide_offset <= row_guide_offset_q;
-    window_pass <= row_pass_q;
-    {window_address, window_lane} <= row_window_q;
-    window_odd <= row_odd_q;
-    window_single <= row_single_q;
-    window_last <= row_last_q;
+    read_pass <= place_pass_q;
+    read_code <= place_code_q;
+    read_input_address <= place_triple_q + {2'd0, place_input_q[7:2]};
+    read_input_lane <= place_input_q[1:0];
+    read_input_offset <= place_input_offset_q;
+    read_guide <= (place_pass_q != 2'd0);
+    read_guide_buffer <= (place_pass_q == 2'd2);
+    read_guide_address <= place_triple_q + {2'd0, place_guide_q[7:2]};
+    read_guide_lane <= place_guide_q[1:0];
+    read_guide_offset <= place_guide_offset_q;
+    window_pass <= place_pass_q;
+    window_address <= place_window_triple_q + {2'd0, place_window_q[7:2]};
+    window_lane <= place_window_q[1:0];
+    window_odd <= place_odd_q;
+    window_single <= place_single_q;
+    window_last <= place_last_q;
   end
 
 endmodule

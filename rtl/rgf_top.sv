@@ -235,16 +235,12 @@ module rgf_top #(
 
   // Buffers
   logic          current_input;
-  logic          write_valid;
-  logic          write_buffer;
-  logic [7:0]    write_address;
-  logic [1:0]    write_lane;
-  logic [1:0]    write_mask;
-  logic [255:0]  write_data;
-  logic          merge_valid;
-  logic          merge_buffer;
-  logic [7:0]    merge_address;
-  logic [1:0]    merge_lane;
+  logic          store_valid;
+  logic          store_write;
+  logic          store_buffer;
+  logic [7:0]    store_address;
+  logic [1:0]    store_lane;
+  logic [127:0]  store_data;
   logic [63:0]   merge_data;
   logic [1535:0] macro_data;
 
@@ -261,16 +257,12 @@ module rgf_top #(
     .read_guide_buffer (read_guide_buffer),
     .read_guide_address(read_guide_address),
     .read_guide_lane   (read_guide_lane),
-    .write_valid       (write_valid),
-    .write_buffer      (write_buffer),
-    .write_address     (write_address),
-    .write_lane        (write_lane),
-    .write_mask        (write_mask),
-    .write_data        (write_data),
-    .merge_valid       (merge_valid),
-    .merge_buffer      (merge_buffer),
-    .merge_address     (merge_address),
-    .merge_lane        (merge_lane),
+    .store_valid       (store_valid),
+    .store_write       (store_write),
+    .store_buffer      (store_buffer),
+    .store_address     (store_address),
+    .store_lane        (store_lane),
+    .store_data        (store_data),
     .merge_data        (merge_data),
     .inw_valid         (inw_valid),
     .inw_word          (inw_word),
@@ -288,7 +280,6 @@ module rgf_top #(
   logic [2:0]          row_code;
   logic [WIDTH*16-1:0] row_i;
   logic [WIDTH*16-1:0] row_g;
-  logic [TILES*16-1:0] row_center;
 
   rgf_align #(
     .TILES(TILES)
@@ -312,8 +303,7 @@ module rgf_top #(
     .row_pass         (row_pass),
     .row_code         (row_code),
     .row_i            (row_i),
-    .row_g            (row_g),
-    .row_center       (row_center)
+    .row_g            (row_g)
   );
 
   // Network slices and tiles
@@ -342,7 +332,6 @@ module rgf_top #(
       .row_code  (row_code),
       .row_i     (row_i[t*16 +: 80]),
       .row_g     (row_g[t*16 +: 80]),
-      .row_center(row_center[t*16 +: 16]),
       .win_valid (win_valid),
       .win_pass  (win_pass),
       .win_row   (win_row),
@@ -391,16 +380,12 @@ module rgf_top #(
     .pix_valid       (pix_valid),
     .pix_pass        (pix_pass),
     .pix_data        (pix_data),
-    .write_valid     (write_valid),
-    .write_buffer    (write_buffer),
-    .write_address   (write_address),
-    .write_lane      (write_lane),
-    .write_mask      (write_mask),
-    .write_data      (write_data),
-    .merge_valid     (merge_valid),
-    .merge_buffer    (merge_buffer),
-    .merge_address   (merge_address),
-    .merge_lane      (merge_lane),
+    .store_valid     (store_valid),
+    .store_write     (store_write),
+    .store_buffer    (store_buffer),
+    .store_address   (store_address),
+    .store_lane      (store_lane),
+    .store_data      (store_data),
     .merge_data      (merge_data),
     .pass_written    (pass_written),
     .pass_written_tag(pass_written_tag),
