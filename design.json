@@ -57,12 +57,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=idle",
       "+test=cases",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=tlast",
       "+test=registers",
       "+test=reset_clk",

@@ -46,13 +46,14 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 20,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=idle",
       "+test=cases",
       "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
       "+test=tlast",
       "+test=registers",
       "+test=reset_clk",

@@ -963,6 +963,8 @@
   endtask
 
   task automatic test_reset_apb();
+    logic [31:0] value;
+
     load_table(WORKLOAD);
     write_register(ADDR_INT_ENABLE, 2);
     queue_input(WORKLOAD + 1, 100, 1, 0);
@@ -1016,9 +1018,25 @@
         write_refused(ADDR_INT_ENABLE, 32'h1);
       end
     join
-    apb_master_follows_reset = 1;
     wait_pclk(8);
     check_register(ADDR_INT_ENABLE, 2);
+
+    // Setup sampled at the second pclk edge after presetn falls, with the pin already low
+    fork
+      begin
+        @(posedge pclk);
+        #(2.0);
+        pulse_reset(0, 1, MIN_RESET_NS);
+      end
+      begin
+        @(negedge presetn);
+        write_refused(ADDR_INT_ENABLE, 32'h1);
+      end
+    join
+    apb_master_follows_reset = 1;
+    wait_pclk(8);
+    read_register(ADDR_INT_ENABLE, value);
+    check(value == 2, $sformatf("a write refused with PSLVERR, started after presetn fell, changed INT_ENABLE to %0d", value));
     check(expected_tiles.size() > 0, "the job ended before the presetn checks");
 
     finish_job(32'h3);
