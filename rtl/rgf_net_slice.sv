@@ -25,9 +25,12 @@ module rgf_net_slice (
   logic guide_clk;
   logic center_clk;
 
+  // The row gate stays open one cycle after the last row so that win_valid
+  // falls. Each slice then keeps a valid flop of its own next to its tile,
+  // which synthesis would otherwise merge into one for all tiles.
   rgf_clock_gate u_row_gate (
     .clk      (clk),
-    .enable   (row_valid),
+    .enable   (row_valid || win_valid),
     .rst_n    (rst_n),
     .test_mode(test_mode),
     .gclk     (row_clk)
@@ -50,7 +53,7 @@ module rgf_net_slice (
     .gclk     (center_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
     end else begin
