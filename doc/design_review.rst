@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it. Each row gives the failing case, its
 severity, what was changed and the test or run that covers it. Rows DR12 and
-DR13 come from a second reading of the plan.
+DR13 come from a second reading of the plan, and DR14 from a simulation of
+the first RTL.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +120,11 @@ DR13 come from a second reading of the plan.
        TLAST makes the packer discard beats up to the next TLAST, and the
        output side's cut tile is recognized by the next TLAST's beat count.
      - bench runs ``tlast`` and ``reset_clk``
+   * - DR14
+     - At ``TILES = 12`` six pass-1 strips from column 0 end at column 71,
+       but pass 1's columns 72 and 73 are the guidance of pass 2's last
+       valid columns, so the last two base-layer columns were wrong.
+     - serious
+     - Pass 1 runs seven strips at ``TILES = 12`` (7,980 read cycles against
+       8,160 in proportion).
+     - project test ``make bench-tiles12``

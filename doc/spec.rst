@@ -111,8 +111,11 @@ pass first column strips rows read cycles
 
 The first output column is ``F(p)``, so strip s of pass p covers columns
 ``F(p) + TILES*s`` onwards. Columns outside the valid range are computed and
-discarded. At ``TILES = 12`` the strip counts are 6, 6, 6 and 5, with the same
-first columns.
+discarded. At ``TILES = 12`` the strip counts are 7, 6, 6 and 5, with the same
+first columns. Pass 1 needs a seventh strip there because its columns 72 and
+73 are the guidance of pass 2's last valid columns, and six strips from
+column 0 end at column 71. The reads then take 7,980 cycles, against 8,160
+in proportion to 6,120 at sixteen tiles.
 
 Strips follow each other without a gap. Before each of passes 2, 3 and 4 the
 sequencer waits until the last result of the previous pass has been written,
@@ -155,9 +158,11 @@ pass-p result ``x - F(p)``
 
 With these offsets a read of ``TILES + 4`` pixels for strip s starts at
 pixel 0, 2, 4 (or 6 at ``TILES = 12``) of a three-word group, and at
-``TILES = 16`` a strip row of results is exactly two whole words. At
-``TILES = 12`` a strip row covers one and a half words, and the result writer
-merges edge words by a read-modify-write.
+``TILES = 16`` a strip row of results is exactly two whole words, which the
+writer stores in two consecutive cycles. At ``TILES = 12`` a strip row covers
+one and a half words. An even strip writes its half of the shared word with
+zeros in the other half, and the next (odd) strip reads that word back and
+merges its own pixels in.
 
 Reads that run past slot 79 of a row continue into the next row's first words.
 They only feed discarded columns.
@@ -177,8 +182,8 @@ edge  stage
 ===== ==============================================================
 E0    address and enable registers at each macro
 E1    SRAM array, data out 218 ps after the edge (typical model)
-E2    read alignment register: buffer select, lane rotation, pixel offset, center guidance
-E3    network slice register, one per tile, next to its ports
+E2    read alignment register: buffer select, lane rotation, pixel offset
+E3    network slice register, one per tile, next to its ports, with the center guidance loaded at row code 0
 E4    tile input register
 ===== ==============================================================
 
