@@ -63,16 +63,16 @@ numbers of pclk cycles, counting the setup phase:
 
    * - access
      - cycles
-   * - single access, read or write
-     - 5
-   * - access whose setup phase directly follows the previous access
+   * - any access, read or write, single or back to back
      - 6
    * - access refused by the bridge around a reset (see "Resets")
      - 2
 
-The extra cycle back to back is the bridge waiting for the previous acknowledge
-to fall before it raises the next request. A refusal for an unmapped address or
-a busy engine comes from the register block, so it takes the full 5 or 6 cycles.
+The request to the engine side rises one pclk edge after the setup phase.
+Back to back, the bridge also waits for the previous acknowledge to fall, which
+takes the same time, so back-to-back accesses are no slower. A refusal for an
+unmapped address or a busy engine comes from the register block, so it takes
+the full 6 cycles.
 Bits 1:0 of ``apb_paddr`` are ignored.
 
 Registers
@@ -235,15 +235,15 @@ the third edge on.
   reset sets FRAMING unless the reset fell exactly between two tiles.
 
 ``presetn`` alone
-  The APB side returns to idle and ``irq`` is 0 from the third pclk edge
-  after ``presetn`` falls until the reset ends. ``apb_pready`` is 0 while the
-  APB side is in reset, so an access waits and then completes with PSLVERR
-  after the release. The engine and its registers keep running. An access in
-  progress when ``presetn`` falls may or may not take effect, whatever its
-  response.
+  The APB side returns to idle, and ``irq`` and ``apb_pready`` are 0 from the
+  second pclk edge after ``presetn`` falls until the reset ends. An access
+  waits during the reset and then completes with PSLVERR. The engine and its
+  registers keep running. An access whose setup phase began before
+  ``presetn`` fell may or may not take effect, whatever its response. One
+  whose setup phase begins after the fall never takes effect.
 
 APB accesses around a reset
-  An access whose setup phase falls while either domain is in reset, or in
+  An access whose setup phase begins while either reset pin is low, or in
   the first pclk cycle after either reset pin rises, completes with PSLVERR
   and has no effect. An access that starts 8 or more pclk cycles after both
   resets have risen completes normally. Between these, either outcome is

@@ -51,6 +51,7 @@ module rgf_apb_bridge (
 
   logic        ack_sync;
   logic        alive_sync;
+  logic        irq_sync;
 
   logic        setup_seen;
   logic        launch;
@@ -99,12 +100,15 @@ module rgf_apb_bridge (
     .clk     (pclk),
     .rst_n   (prst_n),
     .async_in(irq_level),
-    .sync_out(irq)
+    .sync_out(irq_sync)
   );
 
   // pclk side: access decisions
-  // An access phase seen without its setup phase started while the pclk side
-  // was in reset, so it is refused rather than carried out.
+  // The request rises one edge after the setup phase at the earliest. A setup
+  // phase that begins after presetn falls is then caught by the reset before
+  // the request rises, so it can never take effect. An access phase seen
+  // without its setup phase started while the pclk side was in reset, and it
+  // is refused.
   assign setup_seen = (state == IDLE) & apb_psel & ~apb_penable;
 
   always_comb begin
@@ -114,7 +118,6 @@ module rgf_apb_bridge (
     case (state)
       IDLE: begin
         refuse = apb_psel & (apb_penable | ~alive_sync);
-        launch = setup_seen & alive_sync & ~ack_sync;
       end
       PENDING: begin
         refuse = ~alive_sync;
@@ -155,8 +158,6 @@ module rgf_apb_bridge (
   end
 
   // pclk side: held access
-  // The request may rise at the same edge as these flops load. The clk side
-  // samples them two synchronizer stages later, so they are stable by then.
   logic hold_gclk;
 
   rgf_clock_gate u_hold_gate (
@@ -201,9 +202,10 @@ module rgf_apb_bridge (
   end
 
   // pclk side: outputs
-  // PREADY is cut by the synchronized reset itself, so no access completes
-  // from the edge at which presetn takes effect.
+  // PREADY and irq are cut by the synchronized reset itself, so no access
+  // completes and irq is low from the edge at which presetn takes effect.
   assign apb_pready  = pready_q & prst_n;
+  assign irq         = irq_sync & prst_n;
   assign apb_pslverr = pslverr_q;
   assign apb_prdata  = prdata_q;
 
