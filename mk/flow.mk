@@ -1,0 +1,107 @@
+# Filter tile flow
+
+FLOW_HOME ?= /opt/orfs/flow
+TILE_WORK = $(CURDIR)/build/flow/rgf_tile
+TILE_VARIANT = base
+TILE_RESULTS = $(TILE_WORK)/results/asap7/rgf_tile/$(TILE_VARIANT)
+TILE_STAMPS = $(TILE_WORK)/stamps
+TILE_CONFIG = flow/rgf_tile/config.mk
+
+# The platform sets DONT_USE_CELLS with '=', which only the command line
+# overrides. DFFHQx4 joins the list because it has no scan twin.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+	FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=6 DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+# Stage inputs
+# A stage runs again when the content of its inputs changes, dates aside.
+# Its stamp is named by a hash of those inputs and of the stage before.
+content_hash = $(shell (echo '$(1)'; cat /dev/null $(2)) | sha1sum | cut -c1-16)
+
+TILE_SYNTH_INPUTS = $(TILE_CONFIG) flow/rgf_tile/rgf_tile.sdc \
+	$(sort $(wildcard rtl/rgf_tile*.sv)) rtl/rgf_clock_gate.sv
+TILE_FLOORPLAN_INPUTS = flow/rgf_tile/pins.tcl flow/rgf_tile/pdn.tcl \
+	flow/common/scan_replace.tcl
+TILE_PLACE_INPUTS = flow/rgf_tile/post_global_place.tcl \
+	flow/common/scan_stitch.tcl flow/common/check_placed.tcl
+TILE_VIEW_INPUTS = flow/common/write_views.tcl
+
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_DONT_USE),$(TILE_SYNTH_INPUTS))
+TILE_FLOORPLAN_HASH := $(call content_hash,$(TILE_SYNTH_HASH),$(TILE_FLOORPLAN_INPUTS))
+TILE_PLACE_HASH := $(call content_hash,$(TILE_FLOORPLAN_HASH),$(TILE_PLACE_INPUTS))
+TILE_DETAIL_HASH := $(call content_hash,$(TILE_PLACE_HASH),)
+TILE_VIEW_HASH := $(call content_hash,$(TILE_DETAIL_HASH),$(TILE_VIEW_INPUTS))
+
+TILE_SYNTH_STAMP = $(TILE_STAMPS)/1-synth-$(TILE_SYNTH_HASH)
+TILE_FLOORPLAN_STAMP = $(TILE_STAMPS)/2-floorplan-$(TILE_FLOORPLAN_HASH)
+TILE_PLACE_STAMP = $(TILE_STAMPS)/3-place-$(TILE_PLACE_HASH)
+TILE_DETAIL_STAMP = $(TILE_STAMPS)/4-detail-$(TILE_DETAIL_HASH)
+TILE_VIEW_STAMP = $(TILE_STAMPS)/5-views-$(TILE_VIEW_HASH)
+
+# Drops the stamps of a stage and of every stage after it
+forget_from = mkdir -p $(TILE_STAMPS) && find $(TILE_STAMPS) -name '[$(1)-9]-*' -delete
+
+.PHONY: tile-synth tile-floorplan tile-place tile-detail-place tile-abstract
+.PHONY: check-floorplan-tile tile-cells tile-picture tile-early
+
+tile-synth: $(TILE_SYNTH_STAMP)
+tile-floorplan: $(TILE_FLOORPLAN_STAMP)
+tile-place: $(TILE_PLACE_STAMP)
+tile-detail-place: $(TILE_DETAIL_STAMP)
+tile-abstract: $(TILE_VIEW_STAMP)
+
+$(TILE_SYNTH_STAMP):
+	$(call forget_from,1)
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TILE_FLOORPLAN_STAMP): $(TILE_SYNTH_STAMP)
+	$(call forget_from,2)
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+# Global placement ends in the failure checks, the stage that CI runs
+$(TILE_PLACE_STAMP): $(TILE_FLOORPLAN_STAMP)
+	$(call forget_from,3)
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TILE_DETAIL_STAMP): $(TILE_PLACE_STAMP)
+	$(call forget_from,4)
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# One corner a session, so that no view takes another corner's delays
+$(TILE_VIEW_STAMP): $(TILE_DETAIL_STAMP)
+	$(call forget_from,5)
+	for corner in slow fast typical; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner VIEW_CORNER=$$corner || exit 1; \
+	done
+	touch $@
+
+# Floorplan and scan targets, on the globally placed tile unless told otherwise
+TILE_CHECK_ODB ?= $(TILE_RESULTS)/3_3_place_gp.odb
+
+check-floorplan-tile: $(TILE_PLACE_STAMP)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TILE_CHECK_ODB)
+
+# Cell counts of any stage's database
+TILE_CELLS_ODB ?= $(TILE_RESULTS)/3_place.odb
+
+tile-cells:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
+	  RUN_LOG_NAME_STEM=cells CELLS_ODB=$(TILE_CELLS_ODB)
+
+tile-picture: $(TILE_DETAIL_STAMP)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_tile_placed.png
+
+tile-early: $(TILE_PLACE_STAMP)
+	signoff run signoff/rgf_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb
+
+CI_TARGETS += tile-place check-floorplan-tile tile-early
