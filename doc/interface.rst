@@ -162,10 +162,9 @@ GB          pass 3, output packer       passes 2 and 4
 
 The two input buffers swap roles only when next I holds a whole tile and the
 sequencer takes it, at the earliest one cycle after the input packer's last
-write request. A
-pass that writes a guidance buffer starts only after the previous pass's last
-write to the buffer it reads, and the output packer and pass 4 are kept apart
-on GB as given in the table above. Every request reaches its macro at the same
+write request. A pass that reads a guidance buffer starts only after the
+previous pass's last write to it, and the output packer and pass 4 are kept
+apart on GB as given in the table above. Every request reaches its macro at the same
 latency, so requests issued in different cycles never meet.
 
 Input tiles and TLAST
