@@ -8,7 +8,10 @@ BENCH_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fat
 
 .PHONY: bench bench-tiles12
 
+CI_TARGETS += bench-tiles12
+
 $(BENCH_BUILD)/top/bench: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)
 	$(BENCH_VERILATOR) --top-module rgf_top_tb --Mdir $(BENCH_BUILD)/top -o bench $(BENCH_MODELS) $(BENCH_RTL) tb/rgf_top_tb.sv > $(BENCH_BUILD)/top.log 2>&1 || (tail -20 $(BENCH_BUILD)/top.log; false)
 
 bench: $(BENCH_BUILD)/top/bench
@@ -16,6 +19,7 @@ bench: $(BENCH_BUILD)/top/bench
 
 # Twelve tiles need a second top, since the signoff bench may not override parameters
 $(BENCH_BUILD)/tiles12/bench: $(BENCH_SOURCES) tests/tiles12/rgf_tiles12_tb.sv
+	mkdir -p $(BENCH_BUILD)
 	$(BENCH_VERILATOR) --top-module rgf_tiles12_tb --Mdir $(BENCH_BUILD)/tiles12 -o bench $(BENCH_MODELS) $(BENCH_RTL) tests/tiles12/rgf_tiles12_tb.sv > $(BENCH_BUILD)/tiles12.log 2>&1 || (tail -20 $(BENCH_BUILD)/tiles12.log; false)
 
 bench-tiles12: $(BENCH_BUILD)/tiles12/bench
