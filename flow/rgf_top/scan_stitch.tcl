@@ -1,0 +1,90 @@
+# Scan chains at the top
+
+# The RTL ties every scan_out bit low. Bits 0 to 95 now take the tiles' own chains,
+# bits 96 to 105 the chains of the top's flops.
+set block [ord::get_db_block]
+
+# Moves scan_out[index] from its tie cell to the net of a chain's last flop
+proc connect_scan_out {block index net} {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$port getNet]
+  $port connect $net
+  set loads 0
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# Tile chains
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rgf_tile"} continue
+  regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> t
+  for {set k 0} {$k < 6} {incr k} {
+    set pin [$inst findITerm "scan_out\[$k\]"]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "tile${t}_scan_out\[$k\]"]
+      $pin connect $net
+    }
+    connect_scan_out $block [expr {6 * $t + $k}] $net
+  }
+}
+
+# Top chains
+# The pclk flops form chain 105 and the clk flops share chains 96 to 104, so no chain
+# mixes clocks. The clk flops are cut into horizontal stripes of equal count, and each
+# chain runs west to east along its stripe, from its scan_in pin on the west edge to its
+# scan_out pin on the east edge. SDFH has only QN, so every chain inverts at each flop.
+# A synchronizer's first stage stays out of every chain, so that no chain ends on it and
+# it feeds nothing but the second stage.
+set longest_chain 600
+set pclk_flops [lmap cell [all_registers -clock pclk -cells] {get_full_name $cell}]
+set clk_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {[string match *meta_q* $name]} continue
+  lassign [$inst getLocation] x y
+  if {[string map {\\ {}} $name] in $pclk_flops} {
+    lappend apb_flops [list $inst $x $y]
+  } else {
+    lappend clk_flops [list $inst $x $y]
+  }
+}
+
+set chains {}
+set stripes 9
+set per_chain [expr {([llength $clk_flops] + $stripes - 1) / $stripes}]
+set clk_flops [lsort -integer -index 2 $clk_flops]
+for {set i 0} {$i < $stripes} {incr i} {
+  set stripe [lrange $clk_flops [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
+  lappend chains [expr {96 + $i}] [lsort -integer -index 1 $stripe]
+}
+lappend chains 105 [lsort -integer -index 1 $apb_flops]
+
+foreach {chain flops} $chains {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  connect_scan_out $block $chain $previous
+  if {[llength $flops] > $longest_chain} {
+    puts "Warning: scan chain $chain holds [llength $flops] flops, over $longest_chain"
+  } else {
+    puts "Scan chain $chain: [llength $flops] flops"
+  }
+}

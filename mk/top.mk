@@ -1,0 +1,111 @@
+# Top flow
+
+TOP_WORK = $(CURDIR)/build/flow/rgf_top
+TOP_VARIANT = base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/rgf_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/rgf_top/$(TOP_VARIANT)
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_CONFIG = flow/rgf_top/config.mk
+
+# Both levels map to the same cells
+TOP_DONT_USE = $(TILE_DONT_USE)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TILE_VIEWS=$(TILE_RESULTS)
+
+# Stage inputs
+# As for the tile, a stage's stamp is named by a hash of its inputs and of the
+# stage before. The tile's views are inputs of the top's synthesis.
+TOP_RTL = $(filter-out rtl/rgf_tile%.sv,$(wildcard rtl/*.sv))
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/rgf_top/rgf_top.sdc $(sort $(TOP_RTL)) \
+	$(addprefix $(TILE_RESULTS)/,rgf_tile.lef rgf_tile_slow.lib rgf_tile_fast.lib)
+TOP_FLOORPLAN_INPUTS = flow/rgf_top/macros.tcl flow/rgf_top/pdn.tcl \
+	flow/common/scan_replace.tcl
+TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
+	flow/rgf_top/scan_stitch.tcl flow/common/check_placed.tcl
+
+TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
+TOP_FLOORPLAN_HASH = $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
+TOP_PLACE_HASH = $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
+TOP_DETAIL_HASH = $(call content_hash,$(TOP_PLACE_HASH),)
+
+TOP_SYNTH_STAMP = $(TOP_STAMPS)/1-synth-$(TOP_SYNTH_HASH)
+TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/2-floorplan-$(TOP_FLOORPLAN_HASH)
+TOP_PLACE_STAMP = $(TOP_STAMPS)/3-place-$(TOP_PLACE_HASH)
+TOP_DETAIL_STAMP = $(TOP_STAMPS)/4-detail-$(TOP_DETAIL_HASH)
+
+top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]-*' -delete
+
+.PHONY: top-synth top-floorplan top-place top-detail-place top-congestion
+.PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early
+
+top-synth: $(TOP_SYNTH_STAMP)
+top-floorplan: $(TOP_FLOORPLAN_STAMP)
+top-place: $(TOP_PLACE_STAMP)
+top-detail-place: $(TOP_DETAIL_STAMP)
+
+$(TOP_SYNTH_STAMP): $(TILE_VIEW_STAMP)
+	$(call top_forget_from,1)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_FLOORPLAN_STAMP): $(TOP_SYNTH_STAMP)
+	$(call top_forget_from,2)
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+# Global placement ends in the failure checks, the stage that CI runs
+$(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
+	$(call top_forget_from,3)
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(TOP_DETAIL_STAMP): $(TOP_PLACE_STAMP)
+	$(call top_forget_from,4)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# Global route of the placed top, the congestion map, the central cut and
+# placed timing at both corners
+top-congestion: $(TOP_DETAIL_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion
+
+# Floorplan and scan targets, on the globally placed top unless told otherwise
+TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_3_place_gp.odb
+
+check-floorplan-top: $(TOP_PLACE_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(TOP_CHECK_ODB)
+
+# The same checks must name each of the four faults planted in a copy
+TOP_BAD_LOG = $(TOP_WORK)/logs/asap7/rgf_top/$(TOP_VARIANT)/check_bad_floorplan.log
+
+check-floorplan-top-fails: $(TOP_PLACE_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/bad_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=bad_floorplan CHECK_ODB=$(TOP_CHECK_ODB) \
+	  BAD_ODB=$(TOP_WORK)/bad_floorplan.odb
+	! $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_bad_floorplan CHECK_ODB=$(TOP_WORK)/bad_floorplan.odb
+	grep -q '^FAIL  even tiles south in R0.*wrong: 3)' $(TOP_BAD_LOG)
+	grep -q '^FAIL  widest channel' $(TOP_BAD_LOG)
+	grep -q '^FAIL  pairs I0 I1 I2.*I1' $(TOP_BAD_LOG)
+	grep -q '^FAIL  .* ports on their planned edge.*scan_out\[0\]' $(TOP_BAD_LOG)
+
+TOP_CELLS_ODB ?= $(TOP_RESULTS)/3_place.odb
+
+top-cells:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
+	  RUN_LOG_NAME_STEM=cells CELLS_ODB=$(TOP_CELLS_ODB)
+
+top-picture: $(TOP_DETAIL_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_top_placed.png
+
+top-early: $(TOP_PLACE_STAMP)
+	signoff run signoff/rgf_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb
+
+CI_TARGETS += top-place check-floorplan-top
