@@ -61,33 +61,51 @@ at the mean clock arrival at the tile's registers: the SDC takes its
 reference from ``at_mean_arrival clk``, which gives ``-clock clk`` before
 the clock tree and a reference pin after it.
 
-======================================= ===== ============= =============
-ports                                   dir   outside (max) outside (min)
-======================================= ===== ============= =============
-``win_*``, ``center_g``                 in    545 ps        0
-``tbl_*``                               in    545 ps        0
-``rst_n``                               in    545 ps        0
-``scan_en``, ``test_mode``, ``scan_in`` in    545 ps        0
-``pix_*``                               out   545 ps        0
-``scan_out``                            out   545 ps        0
-======================================= ===== ============= =============
+Two groups of inputs get less. ``win_valid`` and ``tbl_we`` open the tile's
+root clock gate in the cycle they arrive, and that gate is clocked near the
+top of the tree, about 300 ps before the registers that the budgets count
+from. A trial clock tree showed the enable path 177 ps short at 60% (run
+record "Tile: trial clock tree on the placed tile"), so the top gets 30%
+(273 ps) for these two. The slice registers stand
+next to the tile's edge, so that is a register, a short wire and the skew.
+``scan_en`` and ``test_mode`` are constant in functional operation and are
+timed at this period only in the flow, so that their trees stay shallow.
+``test_mode`` also reaches the root gate, and both get 20% (182 ps).
 
-The shift mode uses the same 60% of its 10 ns period. A minimum of 0 means
-that the tile holds its inputs' hold checks even against a driver with no
-delay at all, and asks no hold margin of the top at its outputs.
+============================================================= === ============= =============
+ports                                                         dir outside (max) outside (min)
+============================================================= === ============= =============
+``win_pass``, ``win_row``, ``win_i``, ``win_g``, ``center_g`` in  545 ps        0
+``tbl_copy``, ``tbl_addr``, ``tbl_data``                      in  545 ps        0
+``win_valid``, ``tbl_we``                                     in  273 ps        0
+``rst_n``                                                     in  545 ps        0
+``scan_en``, ``test_mode``                                    in  182 ps        0
+``scan_in``                                                   in  545 ps        0
+``pix_valid``, ``pix_pass``, ``pix_data``                     out 545 ps        0
+``scan_out``                                                  out 545 ps        0
+============================================================= === ============= =============
+
+The shift mode uses 60% of its 10 ns period for every port. A minimum of 0
+means that the tile holds its inputs' hold checks even against a driver with
+no delay at all, and asks no hold margin of the top at its outputs.
 
 At placement, with ideal clocks, the tile used this much of its share:
 
-========================= ==========================================================
-group                     worst setup slack at SS, ideal clock
-========================= ==========================================================
-window row                217 ps (``win_valid`` to ``input_valid_q``)
-table bus                 179 ps (``tbl_we`` to ``table_write_q``)
-reset                     224 ps
-scan enable               35 ps (tree to the 1,960 ``SE`` pins)
-result                    183 ps (``pix_valid`` register to its port)
-scan_out                  197 ps
-========================= ==========================================================
+============================= ==================================================
+group                         worst setup slack at SS, ideal clock
+============================= ==================================================
+window row                    268 ps (``win_i[55]`` to ``input_intensity_q[55]``)
+``win_valid``, ``tbl_we``     339 ps (to the root clock gate's enable)
+table bus                     282 ps
+reset                         213 ps
+``scan_en``, ``test_mode``    300 ps (tree to the 1,960 ``SE`` pins)
+result                        177 ps (``pix_valid`` register to its port)
+``scan_out``                  191 ps
+============================= ==================================================
+
+With ideal clocks every port has room to spare. The clock tree takes it back
+on the paths that end at the root gate (run record "Tile: port budgets of
+the root clock gate").
 
 Timing views
 ~~~~~~~~~~~~
@@ -147,7 +165,8 @@ wide and 344 rows tall, 45.468 x 92.880 um or 4,223 um2. Over the whole range
 of growth the routed tile lands between 54% and 62%.
 
 Placement confirmed the outline: the placed tile, with scan flops, taps and
-the placement buffers, holds 2,098 um2, or 49.7% of the core. The floorplan
+the placement buffers, holds 2,093 um2, or 49.6% of the core. A trial clock
+tree with hold repair brought it to 2,406 um2 (57.0%), before routing. The floorplan
 check accepts a placed utilization between 58 / 1.24 = 46.8% and 58%.
 
 Pins
@@ -227,12 +246,13 @@ supplies of the new port and placement buffers, and runs
 
 Resizing and detailed placement follow. At SS with scan flops, clock gates,
 derates and uncertainty, the placed tile has no setup violation: the worst
-slack is 35 ps, on the ``scan_en`` tree, and 102 ps between registers. Hold
-is repaired after the clock tree, where ``flow/rgf_tile/post_cts.tcl`` reads
-the SDC again with ``::clock_tree_built`` set (the port budgets then count
-from the mean register arrival), repairs timing with a hold margin of 10 ps
-and legalizes. The stock repair during clock tree synthesis is switched off
-for that reason.
+slack is 108 ps, between registers (``difference_shift_q[0]`` to
+``g_tap[3].u_tap.slope_q[1]``). Hold is repaired after the clock tree, where
+``flow/rgf_tile/post_cts.tcl`` reads the SDC again with
+``::clock_tree_built`` set (the port budgets then count from the mean
+register arrival), repairs timing with a hold margin of 10 ps and legalizes.
+The stock repair during clock tree synthesis is switched off for that
+reason.
 
 The floorplan check ``flow/common/check_floorplan.tcl`` reads a placed
 database and the flow's settings, and holds the tile to its targets: placed

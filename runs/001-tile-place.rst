@@ -1,5 +1,5 @@
-001 tile: first placement of the committed tile
-===============================================
+Tile: first placement of the committed tile
+===========================================
 
 What ran
 --------
@@ -8,7 +8,8 @@ What ran
 selected shift with the difference stage): synthesis, floorplan with pins,
 scan flops and power grid, global placement with the chains and the
 placement checks, resizing, detailed placement and the three timing views.
-The outline was derived from this synthesis (``doc/flow.rst``, Outline).
+The outline was derived from this synthesis (see "Filter tile: constraints
+and physical design", section Outline).
 
 Synthesis and placement
 -----------------------
@@ -65,23 +66,23 @@ are left to the repair after the clock tree.
 The target was placed timing within about 5% of the period (-45 ps). It is
 met with margin, so nothing in the RTL needed to change for placement.
 
-============================ ==================== ==================
-                             first floorplan      derived outline
-============================ ==================== ==================
-die                          52.488 x 104.760 um  47.628 x 95.256 um
-core area                    5,164 um2            4,223 um2
-placed utilization           40.5%                49.7%
-worst setup slack            19 ps                35 ps
-worst slack between registers 20 ps              102 ps
-============================ ==================== ==================
+============================= =================== ==================
+figure                        first floorplan     derived outline
+============================= =================== ==================
+die                           52.488 x 104.760 um 47.628 x 95.256 um
+core area                     5,164 um2           4,223 um2
+placed utilization            40.5%               49.7%
+worst setup slack             19 ps               35 ps
+worst slack between registers 20 ps               102 ps
+============================= =================== ==================
 
 The first floorplan was a trial on an outline guessed before any synthesis,
 on the tile RTL as it stood before commit 54180c0, so its figures are a
 guide only. Its worst path between registers ran from the pass tag
 (``level_pass_q[0]``) through the table select to
 ``g_tap[2].u_tap.slope_q[3]``, a path that the committed RTL no longer has
-at the top of its list. It is the input on which the floorplan check was seen to fail
-(run 002).
+at the top of its list. It is the input on which the floorplan check was seen to fail (run record
+"Tile: the placement and floorplan checks on bad inputs").
 
 Not checked here
 ----------------

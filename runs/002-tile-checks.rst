@@ -1,5 +1,5 @@
-002 tile: the placement and floorplan checks on bad inputs
-==========================================================
+Tile: the placement and floorplan checks on bad inputs
+======================================================
 
 The checks after global placement and the floorplan check must stop the flow
 on a bad input. Each was run once on one, and once it failed for a reason of
@@ -9,7 +9,7 @@ Unconnected supplies
 --------------------
 
 The first global placement with the check hook stopped, on the trial
-floorplan of run 001::
+floorplan of the first placement::
 
     Check failed: supply pin place1226/VDD is not on a supply net
     Check failed: supply pin place1226/VSS is not on a supply net
@@ -29,7 +29,7 @@ A constraint that matches nothing
 A copy of the functional SDC with one more line,
 ``set_input_delay -clock clk 100 [get_ports win_missing]``, was given to the
 placement stages of a scratch variant (``SDC_FILE`` on the command line,
-from the floorplan of run 001). The flow stopped with exit status 2::
+from the floorplan of the first placement). The flow stopped with exit status 2::
 
     [WARNING STA-0366] port 'win_missing' not found.
     Check failed: bad.sdc: STA-366 port 'win_missing' not found.
@@ -55,7 +55,7 @@ bad file, which is how CI runs it.
 Floorplan targets
 -----------------
 
-``make check-floorplan-tile`` on the trial floorplan of run 001, whose
+``make check-floorplan-tile`` on the trial floorplan of the first placement, whose
 outline was guessed before synthesis::
 
     FAIL  placed utilization 40.5% lies between 46.8% and 58.0%

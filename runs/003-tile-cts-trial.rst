@@ -1,5 +1,5 @@
-003 tile: trial clock tree on the placed tile
-============================================
+Tile: trial clock tree on the placed tile
+=========================================
 
 The clock tree is later work. This run only tried the post-tree hook once,
 on a copy of the placed tile (commit 97b1011, on an earlier outline of

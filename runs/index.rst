@@ -11,6 +11,7 @@ run                    stage reached        WNS    TNS     hold WNS   overflow D
 001-tile-place         detailed placement   0      0       -9.7       --       --    2,098
 002-tile-checks        global placement     --     --      --         --       --    --
 003-tile-cts-trial     clock tree (trial)   -177   -25,525 0          --       --    2,400
+004-tile-budgets       clock tree (trial)   -0.7   -0.7    0          --       --    2,406
 ====================== ==================== ====== ======= ========== ======== ===== ============
 
 Run 002 stopped the flow on purpose, on bad inputs, so it has no figures.
