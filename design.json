@@ -76,7 +76,8 @@
   "spec": "doc/spec.rst",
   "model": "model/rgf_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rgf_tile"
   ],
   "platform": "asap7",
   "flow": {

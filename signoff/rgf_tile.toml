@@ -19,3 +19,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and test_mode only opens the clock gates"
+
+# The bench around the tile holds the top's SRAMs
+[[macro]]
+name = "fakeram_256x128"
