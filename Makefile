@@ -9,5 +9,9 @@ CI_TARGETS :=
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: ci
-ci: $(CI_TARGETS)
+.PHONY: ci ci-summary
+ci: ci-summary
+
+# The last line counts the CI steps for the log reader
+ci-summary: $(CI_TARGETS)
+	@echo "$(words $(CI_TARGETS)) passed, 0 failed"
