@@ -55,14 +55,17 @@ ZERO_TABLES = [
 ]
 
 # Segments alternate between bases at either end of the map and the steepest
-# slopes of both signs, so m runs past 255 and below 0.
+# slopes of both signs, so m runs past 255 and below 0. Pass 3 is the only
+# pass whose map comes from table copy 0, so its shift is kept small enough
+# for the block edges to reach segments 12 to 15 of that copy. Shift 15 is
+# covered by table_max.
 STEEP_BASE = [255, 0, 128, 128, 200, 40, 255, 0, 60, 180, 255, 1, 90, 20, 230, 10]
 STEEP_SLOPE = [127, -128, -128, 127, 127, -128, -128, 127, -100, 90, -1, -17, 64, -20, 50, -128]
 
 SIGNED_SLOPE_TABLES = [
     PassTable(0, [255, 210, 173, 117, 96, 53], STEEP_BASE[::-1], STEEP_SLOPE[::-1]),
     PassTable(0, [255, 198, 153, 92, 71, 33], STEEP_BASE, STEEP_SLOPE),
-    PassTable(15, [255, 180, 127, 64, 45, 16], [255] + STEEP_BASE[1:], [127] + STEEP_SLOPE[1:]),
+    PassTable(6, [255, 180, 127, 64, 45, 16], [255] + STEEP_BASE[1:], [127] + STEEP_SLOPE[1:]),
     PassTable(3, [200, 240, 100, 255, 30, 128], STEEP_BASE[8:] + STEEP_BASE[:8], STEEP_SLOPE[8:] + STEEP_SLOPE[:8]),
 ]
 
