@@ -87,6 +87,9 @@
   bit cut_allowed;
   int tiles_received;
   longint unsigned tlast_cycles [$];
+  longint unsigned first_beat_cycles [$];
+  longint unsigned ready_rise_cycles [$];
+  bit ready_seen;
   realtime last_tlast_time;
   bit output_stalled;
   logic [63:0] stalled_data;
@@ -249,6 +252,11 @@
         report_error("m_axis_tvalid is 1 although no output tile is due");
       end
 
+      if (s_axis_tready && !ready_seen) begin
+        ready_rise_cycles.push_back(cycle);
+      end
+      ready_seen = s_axis_tready;
+
       // Input handshakes
       if (s_axis_tvalid && s_axis_tready) begin
         source_accepted++;
@@ -301,6 +309,9 @@
   end
 
   task automatic receive_beat();
+    if (receive_count == 0) begin
+      first_beat_cycles.push_back(cycle);
+    end
     received[receive_count % OUT_BEATS] = m_axis_tdata;
     receive_count++;
     if (m_axis_tlast) begin
@@ -544,6 +555,8 @@
       output_quiet_reported = 0;
     end
     tlast_cycles.delete();
+    first_beat_cycles.delete();
+    ready_rise_cycles.delete();
     write_register(ADDR_CTRL, 1);
   endtask
 
@@ -606,6 +619,7 @@
     logic [31:0] status;
     logic [31:0] info;
     longint unsigned tile_cycles;
+    longint unsigned take_latency [3];
     realtime started;
     int seen;
 
@@ -639,6 +653,25 @@
     tile_cycles = (tlast_cycles[3] - tlast_cycles[1] + 1) / 2;
     $display("output TLAST intervals: %0d %0d %0d cycles", tlast_cycles[1] - tlast_cycles[0],
              tlast_cycles[2] - tlast_cycles[1], tlast_cycles[3] - tlast_cycles[2]);
+
+    // Input taken to first output beat
+    // Tile 0 starts from idle and tiles 1 and 2 at the end of the previous
+    // pass 4, but each takes its input one cycle before its first pass-1 read,
+    // and with the output never held off the rest is the same walk. A rise of
+    // TREADY after a tile's last beat marks the take, so the three latencies
+    // must be equal.
+    check(ready_rise_cycles.size() == 4 && first_beat_cycles.size() == 4,
+          $sformatf("the workload gave %0d TREADY rises and %0d output tiles, expected 4 of each",
+                    ready_rise_cycles.size(), first_beat_cycles.size()));
+    if (ready_rise_cycles.size() == 4 && first_beat_cycles.size() == 4) begin
+      for (int i = 0; i < 3; i++) begin
+        take_latency[i] = first_beat_cycles[i] - ready_rise_cycles[i + 1];
+      end
+      $display("input taken to first output beat: %0d %0d %0d cycles", take_latency[0], take_latency[1], take_latency[2]);
+      check(take_latency[0] == take_latency[1] && take_latency[1] == take_latency[2],
+            "tiles took different times from the take of their input to their first output beat");
+    end
+
     $display("FIGURE tile_cycles %0d", tile_cycles);
     $display("FIGURE tiles %0d", info[7:0]);
     $display("FIGURE workload_start_ns %0.1f", started);
@@ -899,6 +932,27 @@
     write_refused(ADDR_INT_ENABLE, 32'h3);
     wait_pclk(8);
     check_reset_values(1);
+
+    // First normal access after rst_n, with one refused during the reset
+    // rst_n rises 5 ns before a pclk edge, so at the nominal clocks the
+    // engine side is seen alive from the second pclk edge after the rise. An
+    // access set up at that edge completes normally, and the refusal during
+    // the reset must not hold it back.
+    @(posedge pclk);
+    #(5.0);
+    fork
+      pulse_reset(1, 0, MIN_RESET_NS);
+      begin
+        #(1.0);
+        read_refused(ADDR_INFO);
+      end
+    join
+    wait_pclk(1);
+    apb_access(0, ADDR_INFO, 0, rdata, error, aborted);
+    check(!aborted && !error && rdata == INFO_VALUE,
+          $sformatf("INFO read set up at the second pclk edge after rst_n rose: %s, %08h",
+                    aborted ? "aborted" : error ? "PSLVERR" : "OKAY", rdata));
+    wait_pclk(8);
 
     // A job of three tiles, cut while tile 0 leaves and tile 2 arrives
     load_table(WORKLOAD);
@@ -1293,6 +1347,7 @@
     receive_count = 0;
     cut_allowed = 0;
     tiles_received = 0;
+    ready_seen = 0;
     last_tlast_time = 0;
     output_stalled = 0;
     stalled_data = '0;
