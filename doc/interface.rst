@@ -30,8 +30,8 @@ apb_pslverr         1     out pclk
 irq                 1     out pclk  level, high while an enabled interrupt is pending
 scan_en             1     in        scan shift enable (0 in func)
 test_mode           1     in        forces every clock gate open (0 in func)
-scan_in             106   in        scan chain inputs: 6 per tile, then 10 of the top
-scan_out            106   out       scan chain outputs, same order
+scan_in             112   in        scan chain inputs: 6 per tile, then 16 of the top
+scan_out            112   out       scan chain outputs, same order
 =================== ===== === ===== ==============================================
 
 Streams

@@ -31,9 +31,9 @@ module rgf_top #(
   input  logic         test_mode,
   // Bits 96 to 105 feed the top's own chains once they are stitched
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [105:0] scan_in,
+  input  logic [111:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [105:0] scan_out
+  output logic [111:0] scan_out
 );
 
   localparam int WIDTH = TILES + 4;

@@ -24,8 +24,8 @@
   logic         irq;
   logic         scan_en;
   logic         test_mode;
-  logic [105:0] scan_in;
-  logic [105:0] scan_out;
+  logic [111:0] scan_in;
+  logic [111:0] scan_out;
 
   // Frame tiles and registers
   localparam int IN_BEATS = 1444;

@@ -195,7 +195,7 @@ expect {[llength $high_signals] == 0} "no signal wire above M7 ([llength $high_s
 expect {"M9" in $supply_layers} "supply pins on [lsort -unique $supply_layers], the M9 straps among them"
 
 # Scan
-# Every flop is a scan flop, and the top's own chains (scan_in 96 to 105) hold at most
+# Every flop is a scan flop, and the top's own chains (scan_in 96 to 111) hold at most
 # 600 flops each and never mix clocks.
 proc next_scan_flop {net} {
   set nets [list $net]
@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
 expect {$flops > 0 && $scan_flops == $flops} "$scan_flops of $flops flops are scan flops"
 
 set pclk_flops [lmap cell [all_registers -clock pclk -cells] {get_full_name $cell}]
-for {set chain 96} {$chain <= 105} {incr chain} {
+for {set chain 96} {$chain <= 111} {incr chain} {
   set length 0
   set clock_nets {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

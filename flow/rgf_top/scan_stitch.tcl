@@ -1,7 +1,7 @@
 # Scan chains at the top
 
 # The RTL ties every scan_out bit low. Bits 0 to 95 now take the tiles' own chains,
-# bits 96 to 105 the chains of the top's flops.
+# bits 96 to 111 the chains of the top's flops.
 set block [ord::get_db_block]
 
 # Moves scan_out[index] from its tie cell to the net of a chain's last flop
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # Top chains
-# The pclk flops form chain 105 and the clk flops share chains 96 to 104, so no chain
+# The pclk flops form chain 111 and the clk flops share chains 96 to 110, so no chain
 # mixes clocks. The clk flops are cut into horizontal stripes of equal count, and each
 # chain runs west to east along its stripe, from its scan_in pin on the west edge to its
 # scan_out pin on the east edge. SDFH has only QN, so every chain inverts at each flop.
@@ -60,14 +60,14 @@ foreach inst [$block getInsts] {
 }
 
 set chains {}
-set stripes 9
+set stripes 15
 set per_chain [expr {([llength $clk_flops] + $stripes - 1) / $stripes}]
 set clk_flops [lsort -integer -index 2 $clk_flops]
 for {set i 0} {$i < $stripes} {incr i} {
   set stripe [lrange $clk_flops [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
   lappend chains [expr {96 + $i}] [lsort -integer -index 1 $stripe]
 }
-lappend chains 105 [lsort -integer -index 1 $apb_flops]
+lappend chains 111 [lsort -integer -index 1 $apb_flops]
 
 foreach {chain flops} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
