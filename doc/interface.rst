@@ -246,9 +246,10 @@ APB accesses around a reset
   the first pclk cycle after either reset pin rises, completes with PSLVERR
   and has no effect. An access that starts 8 or more pclk cycles after both
   resets have risen completes normally. Between these, either outcome is
-  allowed (at the nominal clocks the first access to complete normally starts
-  in the third pclk cycle after ``rst_n`` rises or the fourth after
-  ``presetn`` rises). An access that is in flight when ``rst_n`` falls
+  allowed. The pclk cycle that begins at the first pclk edge after the pin
+  rises counts as the first. At the nominal clocks an access whose setup
+  phase is sampled at the second edge after ``rst_n`` rises already completes
+  normally. An access that is in flight when ``rst_n`` falls
   completes with OKAY or PSLVERR. It is never carried out after the reset
   ends, and if the engine side carried it out before the reset, the reset
   clears what it wrote.
