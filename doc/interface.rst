@@ -242,13 +242,12 @@ the third edge on.
   whose setup phase begins after the fall never takes effect.
 
 APB accesses around a reset
-  An access whose setup phase begins while either reset pin is low, or in
-  the first pclk cycle after either reset pin rises, completes with PSLVERR
-  and has no effect. An access that starts 8 or more pclk cycles after both
-  resets have risen completes normally. Between these, either outcome is
-  allowed. The pclk cycle that begins at the first pclk edge after the pin
-  rises counts as the first. At the nominal clocks an access whose setup
-  phase is sampled at the second edge after ``rst_n`` rises already completes
+  An access whose setup phase is sampled while either reset pin is low, or
+  at the first pclk edge after either reset pin rises, completes with
+  PSLVERR and has no effect. An access that starts 8 or more pclk cycles
+  after both resets have risen completes normally. Between these, either
+  outcome is allowed. At the nominal clocks an access whose setup phase is
+  sampled at the second pclk edge after ``rst_n`` rises already completes
   normally. An access that is in flight when ``rst_n`` falls
   completes with OKAY or PSLVERR. It is never carried out after the reset
   ends, and if the engine side carried it out before the reset, the reset
