@@ -18,7 +18,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 # A stage runs again when the content of its inputs changes, dates aside.
 # Its stamp is named by a hash of those inputs and of the stage before.
-content_hash = $(shell (echo '$(1)'; cat /dev/null $(2)) | sha1sum | cut -c1-16)
+content_hash = $(shell (echo '$(1)'; cat /dev/null $(2) 2>/dev/null) | sha1sum | cut -c1-16)
 
 TILE_SYNTH_INPUTS = $(TILE_CONFIG) flow/rgf_tile/rgf_tile.sdc \
 	$(sort $(wildcard rtl/rgf_tile*.sv)) rtl/rgf_clock_gate.sv
