@@ -187,6 +187,25 @@ E3    network slice register, one per tile, next to its ports, with the center g
 E4    tile input register
 ===== ==============================================================
 
+Each stage has one clk period (909 ps, of which 27 ps are setup uncertainty
+and 5% goes to derating). The SRAM has only a typical timing view, so its
+218 ps clock to output is derated by 10% to 240 ps at every corner.
+
+====== ================================================= ===============================
+stage  path                                              budget at SS
+====== ================================================= ===============================
+E0-E1  address register next to the macro, SRAM setup    50 ps setup, short wire
+E1-E2  SRAM output, buffer select, rotation, offset      240 ps SRAM, about 400 ps of logic
+E2-E3  alignment register to the slice of the far column up to 240 um of repeated wire
+E3-E4  slice register to the tile's input register       545 ps outside the tile (273 ps
+                                                         for ``win_valid``)
+====== ================================================= ===============================
+
+The longest wire is E2 to E3: the alignment sits in the middle of the band
+and the slices of the outer columns are about 200 um away on each side. The
+tile's share of E3 to E4 is derived in "Filter tile: constraints and physical
+design".
+
 Tile ports
 ----------
 
