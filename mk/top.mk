@@ -70,7 +70,7 @@ $(TOP_DETAIL_STAMP): $(TOP_PLACE_STAMP)
 
 # Global route of the placed top, the congestion map, the central cut and
 # placed timing at both corners
-top-congestion: $(TOP_DETAIL_STAMP)
+top-congestion: $(TOP_DETAIL_STAMP) flow/rgf_top/route_settings.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion
 

@@ -58,6 +58,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M7
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 
 # Placement
 export PLACE_DENSITY = 0.45

@@ -2,8 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-source $::env(FASTROUTE_TCL)
+source $::env(TOP_FLOW)/route_settings.tcl
 
+# The router writes the report only when some cell overflows
+file delete -force $::env(REPORTS_DIR)/top_congestion.rpt
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/top_congestion.rpt
 

@@ -78,3 +78,18 @@ for {set c 0} {$c < $columns - 1} {incr c} {
   create_blockage -region [list $left $core_south $right [expr {$core_south + $tile_height}]] -soft
   create_blockage -region [list $left [expr {$north - $tile_height}] $right $north] -soft
 }
+
+# Die-edge strips
+# The row's height between the die edge and each tile row holds a few horizontal tracks
+# that the global router would fill with port wires running along the edge. Obstructions
+# on M2 to M6 close them, so that south ports go straight north on M7. They stop 36 nm
+# short of the core, clear of the first row's rail.
+set tech [ord::get_db_tech]
+set die [[ord::get_db_block] getDieArea]
+set clearance 36
+foreach layer {M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+    [$die xMin] [$die yMin] [$die xMax] [expr {[$core yMin] - $clearance}]
+  odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+    [$die xMin] [expr {[$core yMax] + $clearance}] [$die xMax] [$die yMax]
+}

@@ -35,6 +35,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slots under the tiles' M7 straps
+# A south pin runs north over its tile on M7, so none may sit in a global-routing cell
+# that a strap fills. Each strap over the south row closes the edge 0.6 um to either side.
+set excluded {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      if {[ord::dbu_to_microns [$box yMin]] > $band_bottom} continue
+      set west [expr {[ord::dbu_to_microns [$box xMin]] - 0.6}]
+      set east [expr {[ord::dbu_to_microns [$box xMax]] + 0.6}]
+      lappend excluded -exclude [format "bottom:%.2f-%.2f" $west $east]
+    }
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excluded]
+
 # Input stream, APB and interrupt under the band's west end
 # They run north over the south tiles on M7 into the input packer and the APB bridge.
 set west_end [format "bottom:%.2f-%.2f" 2.0 [expr {$sram_west - 2.0}]]

@@ -38,13 +38,22 @@ set_input_delay {*}$clk_outside -min 0 $stream_inputs
 set_output_delay {*}$clk_outside -max 410 $stream_outputs
 set_output_delay {*}$clk_outside -min 0 $stream_outputs
 
-# Scan ports on clk
-# The chains carry nothing in this mode. Their ports are timed against the whole period,
-# so that the tiles' scan pins and the flow's free test controls stay constrained.
-set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$clk_outside 0 $scan_inputs
-set_output_delay {*}$clk_outside 0 $scan_outputs
+# Scan ports
+# The chains carry nothing in this mode, so their ports get a nominal 10 ps outside the
+# top, which keeps the tiles' scan pins and the flow's free test controls timed. Chain
+# 111 holds the pclk flops and is timed on pclk.
+set scan_inputs {scan_en test_mode}
+set scan_outputs {}
+for {set chain 0} {$chain < 111} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $scan_inputs]
+set scan_outputs [get_ports $scan_outputs]
+set_input_delay {*}$clk_outside -max 10 $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+set_output_delay {*}$clk_outside -max 10 $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
 # APB and interrupt on pclk
 set pclk_outside [at_mean_arrival pclk]
@@ -54,6 +63,12 @@ set_input_delay {*}$pclk_outside -max 4500 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 4500 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# The pclk scan chain
+set_input_delay {*}$pclk_outside -max 10 [get_ports {scan_in[111]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[111]}]
+set_output_delay {*}$pclk_outside -max 10 [get_ports {scan_out[111]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[111]}]
 
 # Resets
 # rst_n and presetn are asynchronous and reach only the first flop of their reset

@@ -37,9 +37,16 @@ set_input_delay {*}$clk_outside -min 0 $stream_inputs
 set_output_delay {*}$clk_outside -max 410 $stream_outputs
 set_output_delay {*}$clk_outside -min 0 $stream_outputs
 
-# Scan ports on clk
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# Scan ports
+# Chain 111 holds the pclk flops and is timed on pclk below.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 111} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $scan_inputs]
+set scan_outputs [get_ports $scan_outputs]
 set_input_delay {*}$clk_outside -max 4000 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $scan_outputs
@@ -53,6 +60,12 @@ set_input_delay {*}$pclk_outside -max 4500 $apb_inputs
 set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 4500 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
+
+# The pclk scan chain
+set_input_delay {*}$pclk_outside -max 4000 [get_ports {scan_in[111]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[111]}]
+set_output_delay {*}$pclk_outside -max 4000 [get_ports {scan_out[111]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[111]}]
 
 # Resets
 # rst_n and presetn are asynchronous and reach only the first flop of their reset

@@ -1,0 +1,201 @@
+Top: floorplan, clocking and power
+==================================
+
+``rgf_top`` is a row of eight tiles south of a band and a mirrored row of eight
+north of it. The band holds the twelve SRAMs, the read network and everything
+else of the top. Data enters at the band's west end, is written into the input
+buffers, is read by all sixteen tiles through the alignment at the center and
+the network slices along the band, and leaves as results through the guidance
+buffers at the east end. The floorplan follows that flow, and every figure
+below comes from the tile outline and the SRAM's LEF.
+
+The top is built with OpenROAD-flow-scripts from ``flow/rgf_top``. The tiles
+enter as hard macros, from the LEF abstract and the per-corner Liberty views
+of the placed tile (see "Filter tile: constraints and physical design"). The
+SRAMs are the kit's ``fakeram_256x128``, 16.72 x 84 um with every signal pin
+on M4 along one edge.
+
+Outline
+-------
+
+The tile is 47.628 x 95.256 um. Eight columns with seven channels of at most
+12 um need at most 8 x 47.628 + 7 x 12 = 465.0 um. We take 463.32 um (8,580
+sites) and round the column pitch down to the M5 track pitch of 0.048 um, so
+that every tile's M5 pins sit on the top's tracks. That gives a pitch of
+59.328 um and channels of 11.70 um. The east column ends 0.40 um short of the
+core edge.
+
+The band must hold an SRAM upright (84 um) and a strip of cells above and
+below it for the network slices, about 8 um each. Two tile rows and a band of
+about 100 um give 290.5 um, which we round to 1,073 rows (289.71 um) of core.
+The band is then 99.20 um tall. The die adds one row below and above the core,
+because a rail cut in half by the die edge loses its vias and would leave the
+bottom rows of the channels unpowered.
+
+=============== ============================ ==================
+item            size                         from
+=============== ============================ ==================
+die             463.32 x 290.25 um (1.60:1)  ``DIE_AREA``
+core            463.32 x 289.71 um           ``CORE_AREA``
+tile column     59.328 um pitch              ``macros.tcl``
+tile channel    11.70 um                     pitch minus tile
+band            99.20 um                     core minus two tiles
+south strip     7.63 um                      band below the SRAMs
+north strip     7.57 um                      band above the SRAMs
+=============== ============================ ==================
+
+Tiles
+-----
+
+Tile ``g_tile[t].u_tile`` sits in column t div 2 from the west. Even tiles
+are in the south row in R0, odd tiles in the north row mirrored about the x
+axis (MX), so the tile's pin edge, north in R0, faces the band in both rows.
+Each column of the band thus serves strip columns 2c and 2c+1 and its slices
+need pixels 2c to 2c+5 only. ``macros.tcl`` finds the tiles by master and
+reads t from the instance name, so the same script serves a different tile
+outline.
+
+SRAM row
+--------
+
+The twelve SRAMs stand in one row in the middle of the band, as six pairs.
+Pair I\ *l* holds lane *l* of input buffers 0 and 1, pair G\ *l* lane *l* of
+guidance buffers 2 and 3. In each pair the even buffer's macro is mirrored
+(MY) and stands on the west, so both pin edges face the channel between the
+two macros, where the buffer select, the address registers and the SRAMs'
+hold buffers go. From west to east:
+
+========== ================ ===========================================
+x (um)     what             contents
+========== ================ ===========================================
+0-83.3     west end         input packer, registers, APB bridge
+83.3-128.8 pair I0          buffer 0 lane 0 (MY), buffer 1 lane 0
+128.8-174  pair I1          lane 1
+174-219.7  pair I2          lane 2
+219.7-243  central gap      alignment
+243.7-289  pair G0          buffer 2 lane 0 (MY), buffer 3 lane 0
+289-334.5  pair G1          lane 1
+334.5-380  pair G2          lane 2
+380-463.3  east end         output packer, result writer
+========== ================ ===========================================
+
+Each macro has 268 signal pins at 0.288 um on M4. The SRAM's inputs need about
+five hold buffers each, so a pair channel takes some 1,400 buffers next to its
+pins besides the select and the address registers, about 150 um2 of cells.
+A 12 um channel keeps that near 18% of its rows, and gives the pins' wires
+about 770 vertical tracks on M3, M5 and M7 to leave by. The central gap is
+24 um, room for the alignment's 688 registers and its selects at about a
+quarter of the rows. Pairs stand back to back with no gap, because their
+outer edges have no pins.
+
+Central cut
+~~~~~~~~~~~
+
+The SRAMs block M1 to M4, so over the 84 um of the row only M6 runs
+horizontally, 1,312 tracks at its 0.064 um pitch. The plan lets nothing but
+read data and the network cross the central gap. We measure the load at the
+cut through the middle of the gap from the global route of the placed top:
+every routing guide that spans the cut line over the SRAM row counts as one
+track. The first placement with the tile views gave 805 crossings (442 on M2,
+49 on M4 and 314 on M6), 61% of the M6 tracks over the row, against the 87%
+that the plan's count of the buses allowed for (run record "Top: first
+placement and global route").
+
+Over the SRAM row M6 carries nothing but straight wires, and over the tiles M7
+is the only free layer and carries little but the south ports. The global
+router therefore keeps 90% of the tracks of both layers instead of the
+platform's 75% (``flow/rgf_top/route_settings.tcl``). With the platform's
+figure the first placement overflowed on M6 over the pairs.
+
+Ports
+-----
+
+==================================== ====== =========================== =====
+ports                                edge   span                        layer
+==================================== ====== =========================== =====
+``s_axis_*``, ``apb_*``, ``irq``     south  under the band's west end   M7
+``m_axis_*``                         south  under the band's east end   M7
+``clk``, ``rst_n``, ``pclk``,        south  the middle channel          M7
+``presetn``
+``scan_in``, ``scan_en``,            west   the band                    M4
+``test_mode``
+``scan_out``                         east   the band                    M4
+==================================== ====== =========================== =====
+
+The south ports run straight north over the south tiles on M7, which the
+tiles leave free. No south pin may stand where one of the tiles' M7 supply
+straps would block its way north: the pin script closes the edge for 0.6 um
+on either side of each strap, and the pin placer keeps pins four tracks
+apart, so that no routing cell above the edge gets more pins than it has
+tracks. Obstructions on M2 to M6 below the south row
+and above the north row close the few horizontal tracks between the die edge
+and the tiles, which the global router would otherwise fill with port wires
+running along the edge. The spans are computed from the placed macros, and
+the pin placer orders the pins within them.
+
+Keep-outs
+---------
+
+Rows stop 1 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). Soft
+placement blockages cover the fourteen channels between tiles, so global
+placement keeps the band's logic in the band, while repair and the clock tree
+may still put buffers there. The channels' rows stay, with taps.
+
+Clocking
+--------
+
+``clk`` and ``pclk`` enter at the middle of the south edge, in the channel
+between tile columns 3 and 4, and climb it to the band. The clock tree is not
+built at the stage recorded here. It is to run as a trunk along the band with
+a tap at each tile column and each SRAM pair, balanced to the tiles'
+registers through the insertion delay in the tiles' timing views.
+
+Power
+-----
+
+The supply comes from flip-chip bumps, each rail on a 50 um grid. The top's
+grid ends in a mesh on M8 and M9 under them and reaches down to the cells'
+rails, the tiles' M6 pins and the SRAMs' M4 pins. M6 carries no supply at
+all: over the SRAM row it is the only horizontal signal layer.
+
+============== ========== =============================== ========================
+layer          width (um) pitch                           connects
+============== ========== =============================== ========================
+M1, M2         0.018      rails, 0.54 um                  cells
+M5             0.12       5.4 um, VDD and VSS 0.19 apart  rails, SRAM M4 pins
+M7 (tiles)     0.544      10.8 um over each tile          tile M6 pins, M8
+M8             1.6        10 um, VDD and VSS 5 apart      M5, M7, M9
+M9             1.6        10 um, VDD and VSS 5 apart      bumps
+============== ========== =============================== ========================
+
+The M5 straps reach M8 through stacked vias of two cut rows, so each stack
+leaves a pad of two M6 tracks, not the 25 a full stack under a 1.6 um strap
+would close. The vias from M6 to M7 over the tiles use a cut pitch of 0.34 by
+0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's cut
+spacing.
+
+The bumps stand on a 25 um array from (10.86, 20.125) um: VSS where column and
+row are both even, VDD where both are odd. That puts 45 VDD and 60 VSS bumps
+each on an M9 strap of its own net. Sign-off feeds the grid at three points
+along that strap under each 16 um pad. ``flow/rgf_top/bump_sources.py``
+prints them as the ``[power]`` table of the top's sign-off configuration.
+The top's share of the static drop is 2.2%, with each SRAM at 3 mW.
+
+Floorplan checks
+----------------
+
+``make check-floorplan-top`` holds the globally placed top to this plan:
+
+- sixteen tiles, even ones south in R0 and odd ones north in MX, in column
+  order, with channels of at most 12 um and a band of 95 to 110 um;
+- twelve SRAMs in the band, I pairs west and G pairs east of the center in
+  lane order, each an MY macro west of an R0 one;
+- every port on its edge, within its span and on its layer;
+- signals routed on M2 to M7 with no signal wire above M7, and the M9 straps
+  as supply pins;
+- every flop a scan flop, and each of the top's sixteen chains on one clock with
+  at most 600 flops.
+
+``make check-floorplan-top-fails`` plants four faults in a copy of the placed
+database (tile 3 upright, tile 2 moved 1 um east, one I1 macro unmirrored and
+``scan_out[0]`` on the west edge) and requires the check to name each of them.
