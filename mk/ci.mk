@@ -12,3 +12,4 @@ function-tile:
 	signoff run signoff/rgf_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function-tile
 
 CI_TARGETS += model-test function-top function-tile
+

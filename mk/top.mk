@@ -108,4 +108,4 @@ top-picture: $(TOP_DETAIL_STAMP)
 top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/rgf_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb
 
-CI_TARGETS += top-place check-floorplan-top
+CI_TARGETS += top-place check-floorplan-top top-early

@@ -5,13 +5,19 @@ One row a recorded run. Slacks are at SS for setup and FF for hold, in ps;
 area is the placed cell area with taps. A dash means the stage that gives the
 figure did not run.
 
-====================== ==================== ====== ======= ========== ======== ===== ============
-run                    stage reached        WNS    TNS     hold WNS   overflow DRC   area (um2)
-====================== ==================== ====== ======= ========== ======== ===== ============
-001-tile-place         detailed placement   0      0       -9.7       --       --    2,098
-002-tile-checks        global placement     --     --      --         --       --    --
-003-tile-cts-trial     clock tree (trial)   -177   -25,525 0          --       --    2,400
-004-tile-budgets       clock tree (trial)   -0.7   -0.7    0          --       --    2,406
-====================== ==================== ====== ======= ========== ======== ===== ============
+======================== ================== ==== ======= ======== ======== === ==========
+run                      stage reached      WNS  TNS     hold WNS overflow DRC area (um2)
+======================== ================== ==== ======= ======== ======== === ==========
+001-tile-place           detailed placement 0    0       -9.7     --       --  2,098
+002-tile-checks          global placement   --   --      --       --       --  --
+003-tile-cts-trial       clock tree (trial) -177 -25,525 0        --       --  2,400
+004-tile-budgets         clock tree (trial) -0.7 -0.7    0        --       --  2,406
+005-top-first-place      global route       -4.3 -4.3    -12.2    0        --  4,248
+006-top-floorplan-checks global placement   --   --      --       --       --  --
+======================== ================== ==== ======= ======== ======== === ==========
 
-Run 002 stopped the flow on purpose, on bad inputs, so it has no figures.
+Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so
+they have no figures. The top's area is its own cells, without the tiles and
+SRAMs. Its slack is timed as sign-off does, with ``scan_en`` and
+``test_mode`` held at 0. Left free, as the flow times them, the ``scan_en``
+tree gives -31.7 ps (run 005).
