@@ -14,8 +14,9 @@ the read network and the interfaces.
 
 The design is **not signed off**. Both levels are synthesized at full size and
 placed on their own floorplans at 909 ps. Clock trees, routing, GDS and the
-full sign-off run are the next work. Figures below come from commit
-`COMMIT`; each names its run record in `runs/`.
+full sign-off run are the next work. The figures below come from the runs
+named in the last column (records in `runs/`), made on commit `1e153a0`; the
+bench figures also hold at the README's own commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,27 +24,29 @@ full sign-off run are the next work. Figures below come from commit
 | throughput at 12 tiles | in proportion (8,160) | 8,067 | `make bench-tiles12` |
 | bit-exact against the model | all cases | 12 of 12 bench runs pass | `make bench`, signoff bench |
 | clk setup at SS, placed tile | within 5% of 909 ps | WNS 0 ps (worst slack +108 ps) | Tile: first placement |
-| clk setup at SS, placed top | within 5% of 909 ps | TOP_WNS | Top: first placement |
+| clk setup at SS, placed top | within 5% of 909 ps | WNS -4.3 ps (-31.7 ps with the scan enable free) | Top: first placement |
+| top global route | no overflow | 0 overflow, central cut at 61% of its M6 tracks | Top: first placement |
 | tile utilization at placement | 58% routed | 49.6% placed (57% with a trial tree) | Tile: first placement |
 | top aspect, channels | about 1.6:1, at most 12 um | 1.60:1, 11.70 um | Top: first placement |
 | SLVT share | at most 32% | 15.6% (placed tile) | Tile: first placement |
 | gated flops | at least 95% | 99.8% tile, 98.8% top (synthesis) | RTL synthesis |
-| scan chains | at most 600 flops | tile 6 x 327; top TOP_CHAINS | flow scripts |
+| scan chains | at most 600 flops | tile 6 x 327; top 15 x 441 (clk) and 1 x 86 (pclk) | flow scripts |
 | static IR drop | 3% (tile 0.8%, top 2.2%) | not run | |
 | idle power ratio | at most 15% | not run | |
 | hold at FF, all sign-off checks | signed off | not run | |
 
 Cells: the tile synthesizes to 14,851 cells (1,960 flops), the top's own logic
-to TOP_CELLS, so the whole design is about TOTAL_CELLS cells at placement,
+to 24,640 (26,575 placed), so the whole design is about 259,000 cells at placement,
 against the plan's estimate of 370,000. Sixteen tiles stay, because twelve
 would move the total further from that estimate; nothing was added to reach a
-size.
+size (run record "Cell counts and the tile count"). The top's own logic is
+over its budget of 17,000 cells.
 
 ## Building and testing
 
 Tools (installed on the build machine, not in this repository): the sign-off
-command `signoff`, OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3. The ASAP7 platform is the one shipped
+command `signoff`, OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys,
+Verilator and Python 3. The ASAP7 platform is the one shipped
 with OpenROAD-flow-scripts.
 
 The test command, which CI runs through `.ci/run`:
