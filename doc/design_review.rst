@@ -53,8 +53,9 @@ the first RTL.
      - serious
      - Every clock gate is forced open while its domain is in reset, inside
        ``rgf_clock_gate``.
-     - gate-level simulation from random and all-ones starts; four-state
-       reset simulation; bench reset runs
+     - bench runs ``reset_random`` (both resets from a random state, then
+       a checked frame tile); gate-level simulation from random and
+       all-ones starts and the four-state reset simulation are not run yet
    * - DR6
      - An APB write of START is in flight when ``rst_n`` falls. After release
        the clk side still sees the request and carries it out, although the
@@ -64,8 +65,8 @@ the first RTL.
        The pclk side sees the clk side's reset through a synchronized flag
        that resets to "in reset" and answers PSLVERR. Each reset lasts at
        least 40 ns.
-     - bench run ``reset_apb`` (minimum-length reset in each pclk cycle of a
-       START write)
+     - bench run ``reset_start`` (each reset alone and both together at
+       minimum length, in each pclk cycle of a START write)
    * - DR7
      - A stream handshake completes at the edge where a reset starts, and an
        APB access in the first cycle after ``presetn`` rises hangs or
@@ -81,7 +82,8 @@ the first RTL.
      - serious
      - The outline is sized for 58% in the final routed tile and confirmed
        at placement.
-     - floorplan check in CI; tile run records
+     - tile floorplan check in CI (utilization at placement); run record
+       "Tile: first placement"
    * - DR9
      - Only M6 crosses the band over the 84 um of macro edge, and ports at
        the south middle would add their nets to read data and network nets
@@ -110,7 +112,8 @@ the first RTL.
      - serious
      - Both resets are synchronized on assertion as well as release, and
        every handshake output comes from flops of its own domain.
-     - bench runs ``reset_clk`` and ``reset_apb``; clock-domain crossing check
+     - bench runs ``reset_clk``, ``reset_apb`` and ``reset_start``; the
+       clock-domain crossing check of sign-off is not run yet
    * - DR13
      - After ``rst_n`` alone in the middle of an input tile, the packer
        restarts at beat 0 and every later tile is misaligned without an
