@@ -61,23 +61,25 @@ at the mean clock arrival at the tile's registers: the SDC takes its
 reference from ``at_mean_arrival clk``, which gives ``-clock clk`` before
 the clock tree and a reference pin after it.
 
-Two groups of inputs get less. ``win_valid`` and ``tbl_we`` open the tile's
-root clock gate in the cycle they arrive, and that gate is clocked near the
-top of the tree, about 300 ps before the registers that the budgets count
-from. A trial clock tree showed the enable path 177 ps short at 60% (run
-record "Tile: trial clock tree on the placed tile"), so the top gets 30%
-(273 ps) for these two. The slice registers stand
-next to the tile's edge, so that is a register, a short wire and the skew.
-``scan_en`` and ``test_mode`` are constant in functional operation and are
-timed at this period only in the flow, so that their trees stay shallow.
-``test_mode`` also reaches the root gate, and both get 20% (182 ps).
+One group gets less. ``scan_en`` and ``test_mode`` are constant in
+functional operation and are timed at this period only in the flow, so
+that their trees stay shallow. ``test_mode`` also reaches the root clock
+gate, which is clocked near the top of the tree, about 300 ps before the
+registers that the budgets count from, and both get 20% (182 ps).
+
+The root gate's enable used to depend on ``win_valid`` and ``tbl_we``
+directly. A trial clock tree left that path 177 ps short at 60% and still
+short at 30% (run records "Tile: trial clock tree on the placed tile" and
+"Tile: port budgets of the root clock gate"), so the gate is now enabled by
+``win_wake`` through a register of the free clock, and the two strobes get
+the common 60%.
 
 ============================================================= === ============= =============
 ports                                                         dir outside (max) outside (min)
 ============================================================= === ============= =============
-``win_pass``, ``win_row``, ``win_i``, ``win_g``, ``center_g`` in  545 ps        0
-``tbl_copy``, ``tbl_addr``, ``tbl_data``                      in  545 ps        0
-``win_valid``, ``tbl_we``                                     in  273 ps        0
+``win_wake``, ``win_valid``, ``win_pass``, ``win_row``        in  545 ps        0
+``win_i``, ``win_g``, ``center_g``                            in  545 ps        0
+``tbl_we``, ``tbl_copy``, ``tbl_addr``, ``tbl_data``          in  545 ps        0
 ``rst_n``                                                     in  545 ps        0
 ``scan_en``, ``test_mode``                                    in  182 ps        0
 ``scan_in``                                                   in  545 ps        0
@@ -181,7 +183,7 @@ width, three M5 tracks (0.144 um) apart, in this order from west to east:
 group          pins
 ============== =============================================================
 table bus      ``tbl_we``, ``tbl_copy``, ``tbl_addr[3:0]``, ``tbl_data[31:0]``
-window control ``rst_n``, ``win_valid``, ``win_pass``, ``win_row``
+window control ``rst_n``, ``win_wake``, ``win_valid``, ``win_pass``, ``win_row``
 pixels 0 to 4  for pixel k: ``win_i[16k+15:16k]``, then ``win_g[16k+15:16k]``
 center         ``center_g[15:0]``, right after pixel 2
 result         ``pix_valid``, ``pix_pass``, ``pix_data``

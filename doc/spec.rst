@@ -197,8 +197,7 @@ stage  path                                              budget at SS
 E0-E1  address register next to the macro, SRAM setup    50 ps setup, short wire
 E1-E2  SRAM output, buffer select, rotation, offset      240 ps SRAM, about 400 ps of logic
 E2-E3  alignment register to the slice of the far column up to 240 um of repeated wire
-E3-E4  slice register to the tile's input register       545 ps outside the tile (273 ps
-                                                         for ``win_valid``)
+E3-E4  slice register to the tile's input register       545 ps outside the tile
 ====== ================================================= ===============================
 
 The longest wire is E2 to E3: the alignment sits in the middle of the band
@@ -217,6 +216,7 @@ port          width dir   meaning
 ============= ===== ===== ===============================================
 clk           1     in    engine clock
 rst_n         1     in    synchronous reset, active low, from the top
+win_wake      1     in    opens the tile's root clock gate one cycle later
 win_valid     1     in    a window row is on win_*
 win_pass      2     in    pass tag, 0 to 3
 win_row       3     in    row code, 0 = center (dy 0), 1 = dy -2, 2 = dy -1, 3 = dy +1, 4 = dy +2
@@ -240,6 +240,15 @@ A window is five consecutive ``win_valid`` cycles with row codes 0 to 4 in
 that order and one pass tag; gaps of idle cycles between windows are allowed,
 gaps inside a window are not. The tile produces one ``pix_valid`` per window,
 at a fixed latency after its row 4, the same for every tile.
+
+The tile's root clock gate is enabled only by ``win_wake``, registered once
+inside the tile. The sequencer raises it in the cycle in which it leaves
+idle, two cycles before the first table word reaches the tiles, and lowers
+it once the last pass of the job has been written, when every tile is
+empty. A row or table word while the registered wake is low, or pipeline
+state left when it falls, is an error that assertions in the tile report.
+The gate's enable thus comes from a register of the free clock and not from
+a port, because the gate is clocked near the top of the tile's tree.
 
 Pass table layout
 -----------------

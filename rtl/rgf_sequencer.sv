@@ -22,6 +22,7 @@ module rgf_sequencer #(
   output logic [1:0]  tbl_rd_pass,
   output logic [3:0]  tbl_rd_word,
   input  logic [31:0] tbl_rd_data,
+  output logic        tile_wake,
   output logic        tbl_we,
   output logic        tbl_copy,
   output logic [3:0]  tbl_addr,
@@ -261,6 +262,18 @@ module rgf_sequencer #(
       pending_q <= '0;
     end else begin
       pending_q <= (pending_q & ~pending_clear) | pending_set;
+    end
+  end
+
+  // Tile wake level
+  // It rises in the cycle that leaves idle, two cycles ahead of the first
+  // table word, and falls once the last pass of the job is written, when
+  // every tile is empty.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_wake <= 1'b0;
+    end else begin
+      tile_wake <= (state_next != STATE_IDLE) || (pending_q != 4'd0);
     end
   end
 

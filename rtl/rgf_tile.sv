@@ -8,6 +8,7 @@
 module rgf_tile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        win_wake,
   input  logic        win_valid,
   input  logic [1:0]  win_pass,
   input  logic [2:0]  win_row,
@@ -27,16 +28,19 @@ module rgf_tile (
   output logic [5:0]  scan_out
 );
 
-  // Spatial class of each tap by |dy| (0, 1, 2), for |dx| of 2, 1, 0, 1, 2
-  localparam logic [4:0][2:0][2:0] SPATIAL_CLASS = {
-    {3'd5, 3'd4, 3'd3},
-    {3'd4, 3'd2, 3'd1},
-    {3'd3, 3'd1, 3'd0},
-    {3'd4, 3'd2, 3'd1},
-    {3'd5, 3'd4, 3'd3}
-  };
+  // Spatial class of a tap from its column (0 to 4) and row distance (0 to 2)
+  function automatic logic [2:0] spatial_class(input int column, input logic [1:0] distance);
+    int offset;
+    offset = (column < 2) ? 2 - column : column - 2;
+    case (offset)
+      0: spatial_class = (distance == 2'd0) ? 3'd0 : (distance == 2'd1) ? 3'd1 : 3'd3;
+      1: spatial_class = (distance == 2'd0) ? 3'd1 : (distance == 2'd1) ? 3'd2 : 3'd4;
+      default: spatial_class = (distance == 2'd0) ? 3'd3 : (distance == 2'd1) ? 3'd4 : 3'd5;
+    endcase
+  endfunction
 
   logic reset_q;
+  logic wake_q;
   logic input_valid_q;
   logic table_write_q;
   logic root_enable;
@@ -153,8 +157,8 @@ module rgf_tile (
   logic [15:0] output_data_q;
 
   // Ungated flops
-  // Only the reset, the row strobe and the table strobe see every clock edge.
-  // The two strobes are reset from the port rather than from reset_q, so the
+  // Only the reset, the wake level and the two strobes see every clock edge.
+  // The strobes are reset from the port rather than from reset_q, so the
   // tile takes a row or table word in the first cycle after rst_n rises.
   always_ff @(posedge clk) begin
     reset_q <= rst_n;
@@ -171,23 +175,29 @@ module rgf_tile (
   end
 
   // Root clock gate
-  // The port strobes open the gate for the edge that registers them, so an
-  // idle tile wakes without losing its first row or table word.
-  assign root_enable = win_valid
-                     | tbl_we
-                     | input_valid_q
-                     | table_write_q
-                     | difference_valid_q
-                     | lookup_valid_q
-                     | range_valid_q
-                     | weight_valid_q
-                     | product_valid_q
-                     | window_done_q
-                     | busy_a
-                     | busy_b
-                     | ready_a
-                     | ready_b
-                     | output_valid_q;
+  // The top raises win_wake at least two cycles ahead of the first row or
+  // table word and holds it until the last result has left. The enable then
+  // comes from a flop of the free clock, because the gate is clocked near the
+  // top of the tree and a port could not reach it in time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wake_q <= 1'b0;
+    end else begin
+      wake_q <= win_wake;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_q && !wake_q) begin
+      strobe_while_asleep: assert (!(win_valid || tbl_we));
+      asleep_with_work: assert (!(input_valid_q || table_write_q || difference_valid_q
+                                  || lookup_valid_q || range_valid_q || weight_valid_q
+                                  || product_valid_q || window_done_q || busy_a || busy_b
+                                  || ready_a || ready_b || output_valid_q));
+    end
+  end
+
+  assign root_enable = wake_q;
 
   rgf_clock_gate u_root_gate (
     .clk      (clk),
@@ -354,7 +364,7 @@ module rgf_tile (
   // Each tap picks its weight a stage ahead of the multiply, which keeps the
   // copy and class selection off the tap weight path.
   for (genvar t = 0; t < 5; t++) begin : g_spatial
-    assign tap_spatial[t] = active_spatial[SPATIAL_CLASS[t][lookup_distance_q]];
+    assign tap_spatial[t] = active_spatial[spatial_class(t, lookup_distance_q)];
 
     always_ff @(posedge range_clock) begin
       range_spatial_q[t] <= tap_spatial[t];

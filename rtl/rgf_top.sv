@@ -170,6 +170,7 @@ module rgf_top #(
   // Sequencer
   logic        pass_written;
   logic [1:0]  pass_written_tag;
+  logic        tile_wake;
   logic        tbl_we;
   logic        tbl_copy;
   logic [3:0]  tbl_addr;
@@ -209,6 +210,7 @@ module rgf_top #(
     .tbl_rd_pass       (tbl_rd_pass),
     .tbl_rd_word       (tbl_rd_word),
     .tbl_rd_data       (tbl_rd_data),
+    .tile_wake         (tile_wake),
     .tbl_we            (tbl_we),
     .tbl_copy          (tbl_copy),
     .tbl_addr          (tbl_addr),
@@ -343,6 +345,7 @@ module rgf_top #(
     rgf_tile u_tile (
       .clk      (clk),
       .rst_n    (engine_rst_n),
+      .win_wake (tile_wake),
       .win_valid(win_valid),
       .win_pass (win_pass),
       .win_row  (win_row),

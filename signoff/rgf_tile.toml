@@ -32,11 +32,6 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Strobes that open the root clock gate leave the gate's early clock room
 [[timing.port]]
-name = ["win_valid", "tbl_we"]
-input_pct = [0, 30]
-
-[[timing.port]]
-name = ["win_pass*", "win_row*", "win_i*", "win_g*", "center_g*", "tbl_copy", "tbl_addr*", "tbl_data*", "rst_n", "scan_in*"]
+name = ["win_wake", "win_valid", "tbl_we", "win_pass*", "win_row*", "win_i*", "win_g*", "center_g*", "tbl_copy", "tbl_addr*", "tbl_data*", "rst_n", "scan_in*"]
 input_pct = [0, 60]

@@ -14,7 +14,7 @@ proc bus_bits {name} {
 }
 
 set order [list tbl_we tbl_copy {*}[bus_bits tbl_addr] {*}[bus_bits tbl_data]]
-lappend order rst_n win_valid {*}[bus_bits win_pass] {*}[bus_bits win_row]
+lappend order rst_n win_wake win_valid {*}[bus_bits win_pass] {*}[bus_bits win_row]
 
 set intensity [bus_bits win_i]
 set guidance [bus_bits win_g]

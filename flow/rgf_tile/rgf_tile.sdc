@@ -36,23 +36,15 @@ set_load 5 [all_outputs]
 set reference [at_mean_arrival clk]
 set outside [expr {0.6 * $clk_period}]
 
-# Window row and center guidance
-set window_ports [get_ports {win_pass[*] win_row[*] win_i[*] win_g[*] center_g[*]}]
+# Window row, center guidance and wake level
+set window_ports [get_ports {win_wake win_valid win_pass[*] win_row[*] win_i[*] win_g[*] center_g[*]}]
 set_input_delay {*}$reference -max $outside $window_ports
 set_input_delay {*}$reference -min 0 $window_ports
 
 # Table bus
-set table_ports [get_ports {tbl_copy tbl_addr[*] tbl_data[*]}]
+set table_ports [get_ports {tbl_we tbl_copy tbl_addr[*] tbl_data[*]}]
 set_input_delay {*}$reference -max $outside $table_ports
 set_input_delay {*}$reference -min 0 $table_ports
-
-# Root clock gate enables
-# win_valid and tbl_we open the tile's root clock gate in the cycle they
-# arrive. That gate is clocked near the top of the tree, about 300 ps ahead
-# of the registers that the budgets count from, so the top gets only 30%.
-set enable_ports [get_ports {win_valid tbl_we}]
-set_input_delay {*}$reference -max [expr {0.3 * $clk_period}] $enable_ports
-set_input_delay {*}$reference -min 0 $enable_ports
 
 # Reset, synchronous to clk
 set_input_delay {*}$reference -max $outside [get_ports rst_n]
@@ -66,7 +58,8 @@ set_output_delay {*}$reference -min 0 $result_ports
 # Scan
 # scan_en and test_mode are constant in functional operation. The flow times
 # them at this period only so that their trees stay shallow, and test_mode
-# reaches the root clock gate too, so the top gets 20% of the period.
+# reaches the root clock gate, clocked near the top of the tree, so the top
+# gets 20% of the period.
 set test_ports [get_ports {scan_en test_mode}]
 set_input_delay {*}$reference -max [expr {0.2 * $clk_period}] $test_ports
 set_input_delay {*}$reference -min 0 $test_ports
