@@ -128,13 +128,16 @@ module rgf_out_packer (
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_gclk;
+    logic         entry_write;
     logic [127:0] data_q;
     logic         single_flag_q;
     logic         final_flag_q;
 
+    assign entry_write = arrive_q[1] & (write_pointer == e);
+
     rgf_clock_gate u_gate (
       .clk      (clk),
-      .enable   (arrive_q[1] & (write_pointer == e)),
+      .enable   (entry_write),
       .rst_n    (rst_n),
       .test_mode(test_mode),
       .gclk     (entry_gclk)

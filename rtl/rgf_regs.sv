@@ -210,15 +210,18 @@ module rgf_regs #(
   logic [31:0] table_value [4][10];
 
   for (genvar p = 0; p < 4; p++) begin : g_pass
-    for (genvar k = 0; k < 10; k++) begin : g_word
-      localparam int WIDTH = (k == 1) ? 20 : 32;
+    for (genvar w = 0; w < 10; w++) begin : g_word
+      localparam int WIDTH = (w == 1) ? 20 : 32;
 
       logic             table_gclk;
+      logic             table_write;
       logic [WIDTH-1:0] stored;
+
+      assign table_write = write_ok & hit_table & (table_pass == p) & (table_word == w);
 
       rgf_clock_gate u_gate (
         .clk      (clk),
-        .enable   (write_ok & hit_table & (table_pass == p) & (table_word == k)),
+        .enable   (table_write),
         .rst_n    (rst_n),
         .test_mode(test_mode),
         .gclk     (table_gclk)
@@ -232,7 +235,7 @@ module rgf_regs #(
         end
       end
 
-      assign table_value[p][k] = 32'(stored);
+      assign table_value[p][w] = 32'(stored);
     end
   end
 
