@@ -46,14 +46,12 @@ module rgf_tile (
   logic root_enable;
   logic root_clock;
 
-  logic        input_clock;
   logic [1:0]  input_pass_q;
   logic [2:0]  input_row_q;
   logic [79:0] input_intensity_q;
   logic [79:0] input_guidance_q;
   logic [15:0] input_center_q;
 
-  logic        table_input_clock;
   logic        table_copy_q;
   logic [3:0]  table_address_q;
   logic [31:0] table_data_q;
@@ -208,34 +206,25 @@ module rgf_tile (
   );
 
   // Input registers
-  rgf_clock_gate u_input_gate (
-    .clk      (root_clock),
-    .enable   (win_valid),
-    .rst_n    (reset_q),
-    .test_mode(test_mode),
-    .gclk     (input_clock)
-  );
-
-  always_ff @(posedge input_clock) begin
-    input_pass_q <= win_pass;
-    input_row_q <= win_row;
-    input_intensity_q <= win_i;
-    input_guidance_q <= win_g;
-    input_center_q <= center_g;
+  // No port drives a clock gate enable here. A gate is clocked well ahead of
+  // the registers behind it, and the port budgets count from those
+  // registers, so the row and table registers hold by their D inputs.
+  always_ff @(posedge root_clock) begin
+    if (win_valid) begin
+      input_pass_q <= win_pass;
+      input_row_q <= win_row;
+      input_intensity_q <= win_i;
+      input_guidance_q <= win_g;
+      input_center_q <= center_g;
+    end
   end
 
-  rgf_clock_gate u_table_input_gate (
-    .clk      (root_clock),
-    .enable   (tbl_we),
-    .rst_n    (reset_q),
-    .test_mode(test_mode),
-    .gclk     (table_input_clock)
-  );
-
-  always_ff @(posedge table_input_clock) begin
-    table_copy_q <= tbl_copy;
-    table_address_q <= tbl_addr;
-    table_data_q <= tbl_data;
+  always_ff @(posedge root_clock) begin
+    if (tbl_we) begin
+      table_copy_q <= tbl_copy;
+      table_address_q <= tbl_addr;
+      table_data_q <= tbl_data;
+    end
   end
 
   // Pass tables
