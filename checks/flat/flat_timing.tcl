@@ -1,0 +1,156 @@
+# Flat timing of rgf_top for one mode and corner, in OpenSTA
+
+set figures [open $::env(FLAT_FIGURES) w]
+
+proc figure {name args} {
+  puts $::figures [join [concat $name $args] \t]
+  flush $::figures
+}
+
+proc captured {command} {
+  sta::redirect_string_begin
+  uplevel #0 $command
+  return [sta::redirect_string_end]
+}
+
+# Netlists
+suppress_msg 1212
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rgf_top
+
+set tiles [get_cells -hierarchical -filter "ref_name == rgf_tile"]
+figure tile_copies [llength $tiles]
+figure leaf_cells [llength [sta::network_leaf_instances]]
+
+# Tile inputs that the top leaves open
+set floating 0
+foreach tile $tiles {
+  set pins [$tile pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[sta::pin_direction $pin] eq "input" && [$pin net] eq "NULL"} {
+      incr floating
+      puts "open tile input [get_full_name $pin]"
+    }
+  }
+  $pins finish
+}
+figure floating_tile_inputs $floating
+
+# Parasitics
+# They are read before the SDC, so that its mean clock arrival sees the wires, and
+# again after it, because the SDC's set_load reaches no net whose model was reduced.
+proc read_parasitics {} {
+  if {$::env(FLAT_TOP_SPEF) eq ""} return
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(FLAT_TOP_SPEF)] 1]
+  read_spef $::env(FLAT_TOP_SPEF)
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(FLAT_TILE_SPEF)] 1]
+  foreach tile $::tiles {
+    read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+  }
+  sta::set_path_divider /
+}
+
+read_parasitics
+
+# Mode
+foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
+  set ::$name $::env($name)
+}
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+cd $::env(FLAT_ROOT)
+source $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+read_parasitics
+
+# Annotation
+# An unannotated driver counts only where it has a load: unused address bits and the
+# like have no wire to extract. With ideal clocks the clock nets' wires are not used,
+# and placement estimates leave them out.
+proc loads {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  set text [captured {report_parasitic_annotation -report_unannotated}]
+  set report [open $::env(FLAT_OUT)/annotation.rpt w]
+  puts $report $text
+  close $report
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text \
+          -> listed names partial]} {
+    error "report_parasitic_annotation: no driver counts in annotation.rpt"
+  }
+  set names [split [string trim $names] \n]
+  if {[llength $names] != $listed} {
+    error "report_parasitic_annotation: $listed unannotated drivers, [llength $names] names"
+  }
+  set loaded 0
+  set unloaded 0
+  set ideal 0
+  foreach name $names {
+    set pin [sta::find_pin [string trim $name]]
+    if {$pin eq "NULL"} {
+      error "report_parasitic_annotation: no pin $name"
+    }
+    if {![loads $pin]} {
+      incr unloaded
+    } elseif {!$::clock_tree_built && [sta::is_clock $pin]} {
+      incr ideal
+    } else {
+      incr loaded
+    }
+  }
+  figure unannotated $loaded
+  figure unloaded $unloaded
+  figure ideal_clock_drivers $ideal
+  figure partially_unannotated $partial
+}
+
+# Slack
+set side $::env(FLAT_CHECK)
+set path_delay [dict get {setup max hold min} $side]
+figure worst_slack [worst_slack -$path_delay]
+figure total_negative_slack [total_negative_slack -$path_delay]
+set worst [find_timing_paths -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+if {[llength $worst]} {
+  set worst [lindex $worst 0]
+  figure worst_path [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
+}
+report_checks -path_delay $path_delay -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $::env(FLAT_OUT)/$side.rpt
+
+# Unconstrained endpoints
+set text [captured {check_setup -verbose -unconstrained_endpoints}]
+if {$text eq ""} {
+  figure unconstrained 0
+} elseif {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
+  figure unconstrained $count
+} else {
+  error "check_setup: no endpoint count in\n$text"
+}
+set report [open $::env(FLAT_OUT)/unconstrained.rpt w]
+puts $report $text
+close $report
+
+figure end
+close $figures
