@@ -104,6 +104,7 @@
   bit input_quiet_reported;
   bit output_quiet_reported;
   bit irq_reset_reported;
+  bit pready_reset_reported;
   realtime presetn_fall_time;
 
   // APB master
@@ -366,12 +367,16 @@
     last_tlast_time = $realtime;
   endtask
 
-  // irq is 0 from the third pclk edge after presetn falls
+  // irq and PREADY are 0 from the third pclk edge after presetn falls
   always @(posedge pclk) begin
     apb_reset_samples = {apb_reset_samples[1:0], presetn};
     if (monitors_on && apb_reset_samples == 3'b000 && irq && !irq_reset_reported) begin
       irq_reset_reported = 1;
       report_error($sformatf("irq is 1 at the third pclk edge after presetn fell at %0.3f ns", presetn_fall_time));
+    end
+    if (monitors_on && apb_reset_samples == 3'b000 && apb_pready && !pready_reset_reported) begin
+      pready_reset_reported = 1;
+      report_error($sformatf("apb_pready is 1 at the third pclk edge after presetn fell at %0.3f ns", presetn_fall_time));
     end
   end
 
@@ -755,6 +760,14 @@
     expect_framing(1, "TLAST on beat 700");
     check_irq_within(0, 5, "after FRAMING was cleared");
 
+    queue_input(WORKLOAD + 3, 1, 1, 0);
+    wait_input_sent();
+    expect_framing(1, "TLAST on the first beat");
+
+    queue_input(WORKLOAD + 3, IN_BEATS - 1, 1, 0);
+    wait_input_sent();
+    expect_framing(1, "TLAST on beat 1443");
+
     queue_tile(WORKLOAD);
     wait_input_sent();
     expect_framing(0, "a whole tile following an early TLAST");
@@ -779,6 +792,16 @@
     expect_framing(0, "a whole tile following a discarded one");
     finish_job();
     check_irq_within(0, 5, "with only DONE pending and not enabled");
+
+    // Beats up to the TLAST are taken even after the job has its only tile
+    write_register(ADDR_INT_STATUS, 32'h3);
+    expect_tile(WORKLOAD + 1, 1);
+    start_job(1);
+    queue_input(WORKLOAD + 1, IN_BEATS, 0, 0);
+    queue_input(WORKLOAD + 2, 30, 1, 1);
+    wait_input_sent();
+    expect_framing(1, "the only tile of a job without TLAST");
+    finish_job();
   endtask
 
   // Register map, access rules and the interrupt
@@ -807,7 +830,7 @@
       write_register(table_address(w), pattern[w]);
     end
     for (int w = 0; w < TABLE_WORDS; w++) begin
-      check_register(table_address(w), pattern[w], table_mask(w));
+      check_register(table_address(w), pattern[w] & table_mask(w));
     end
 
     // Address bits 1:0 are ignored
@@ -836,7 +859,7 @@
     check_register(ADDR_INT_STATUS, 0);
     check_register(ADDR_STATUS, 0);
     for (int w = 0; w < TABLE_WORDS; w++) begin
-      check_register(table_address(w), pattern[w], table_mask(w));
+      check_register(table_address(w), pattern[w] & table_mask(w));
     end
 
     // DONE at once for an empty job, W1C and the interrupt enables
@@ -867,6 +890,9 @@
     start_job(1);
     check_register(ADDR_STATUS, 32'h1);
     write_refused(ADDR_CTRL, 32'h1);
+    write_refused(ADDR_CTRL, 32'h0);
+    check_register(ADDR_CTRL, 0);
+    check_register(ADDR_INFO, INFO_VALUE);
     write_refused(ADDR_JOB_TILES, 32'h5);
     check_register(ADDR_JOB_TILES, 32'h1);
     write_refused(table_address(3), ~table_words[0][3]);
@@ -994,6 +1020,17 @@
     source_gap_percent = 0;
     start_job(2);
     finish_job(32'h3);
+
+    // rst_n between two input tiles, so the next tile sets no FRAMING
+    pulse_reset(1, 0, MIN_RESET_NS);
+    wait_pclk(8);
+    check_reset_values(1);
+    load_table(WORKLOAD);
+    write_register(ADDR_INT_ENABLE, 3);
+    queue_tile(WORKLOAD + 2, 1);
+    expect_tile(WORKLOAD + 2, 1);
+    start_job(1);
+    finish_job();
   endtask
 
   // presetn alone in mid-traffic: the engine keeps running
@@ -1360,6 +1397,7 @@
     input_quiet_reported = 0;
     output_quiet_reported = 0;
     irq_reset_reported = 0;
+    pready_reset_reported = 0;
     apb_master_follows_reset = 1;
     apb_setup_count = 0;
     apb_access_cycles = 0;
