@@ -1,0 +1,3 @@
+# Verilog netlist of a database, for the shift run
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
