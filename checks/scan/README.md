@@ -35,6 +35,11 @@ path that Icarus rejects, so `fakeram_256x128.sv` here stands in for it with
 the same behaviour (read data unknown after a cycle without an access).
 Verilator is not used because it does not take the kit's UDP tables.
 
+The simulation has no delays, so every clock buffer only adds a delta cycle.
+A flop whose clock arrives many deltas after its neighbour's could take the
+neighbour's new value in the same edge. That would show as a chain one flop
+short and a flop count that does not add up, never as a pass.
+
 ## Targets
 
 | target | does |
@@ -52,12 +57,14 @@ the `clk` shift) and needs 3.8 GB of memory.
 
 ## Results
 
-On netlists written from the placed databases (the tile of the current RTL
-from global placement, and the top with the tile it was placed with):
+On netlists written from the flow's databases: the tile of the current RTL
+after global placement and after its clock tree, and the placed top with the
+older tile it was placed with (1,960 flops a tile).
 
 | level | chains | lengths | flops on chains |
 |---|---|---|---|
 | `rgf_tile` | 6 | 5 x 327, 326 | 1,961 of 1,961 |
+| `rgf_tile` after its clock tree | 6 | 5 x 327, 326 | 1,961 of 1,961 |
 | `rgf_top` | 112 | 80 x 327 and 16 x 325 through the tiles, 15 x 441, 86 (`pclk`) | 38,061 of 38,067 |
 
 The final netlists have not been run yet.
