@@ -1,21 +1,26 @@
-# Timing and abstract views of a placed level, for one corner
+# Timing and abstract views of a level, for one corner
 
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
 foreach library $::env($libraries) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(VIEW_ODB)
 
 # The views are written without port drivers, because write_timing_model
 # would add the clock driver's delay to every arc.
 set ::timing_view 1
 read_sdc $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set design $::env(DESIGN_NAME)
-write_timing_model -library_name ${design}_$corner $::env(RESULTS_DIR)/${design}_$corner.lib
+set view_dir $::env(VIEW_DIR)
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

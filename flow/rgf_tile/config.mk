@@ -44,11 +44,9 @@ export PDN_TCL = $(TILE_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 
-# Clock tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree and routing, kept apart so that their changes don't rerun synthesis
+include $(TILE_FLOW)/late_stages.mk
