@@ -57,14 +57,16 @@ the `clk` shift) and needs 3.8 GB of memory.
 
 ## Results
 
-On netlists written from the flow's databases: the tile of the current RTL
-after global placement and after its clock tree, and the placed top with the
-older tile it was placed with (1,960 flops a tile).
+On the tile of the current RTL after global placement, after its clock tree
+and after routing (the flow's final netlist), and on the placed top with the
+older tile it was placed with (1,960 flops a tile). All but the routed tile
+are netlists written from the databases with `scan-netlist`.
 
 | level | chains | lengths | flops on chains |
 |---|---|---|---|
 | `rgf_tile` | 6 | 5 x 327, 326 | 1,961 of 1,961 |
 | `rgf_tile` after its clock tree | 6 | 5 x 327, 326 | 1,961 of 1,961 |
+| `rgf_tile` routed | 6 | 5 x 327, 326 | 1,961 of 1,961 |
 | `rgf_top` | 112 | 80 x 327 and 16 x 325 through the tiles, 15 x 441, 86 (`pclk`) | 38,061 of 38,067 |
 
-The final netlists have not been run yet.
+The top's final netlist has not been run yet.
