@@ -63,10 +63,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low until now
+  # The RTL ties scan_out low until now. A buffer at the last flop drives
+  # the port, as one does at every other output.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$scan_out getNet]
-  $scan_out connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   remove_unloaded $tie_net
   puts "Scan chain $chain: [llength $stripe] flops"
 }

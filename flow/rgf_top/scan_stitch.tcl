@@ -4,11 +4,19 @@
 # bits 96 to 111 the chains of the top's flops.
 set block [ord::get_db_block]
 
-# Moves scan_out[index] from its tie cell to the net of a chain's last flop
+# Moves scan_out[index] from its tie cell to a buffer, placed at the chain's last pin,
+# that the net of that pin drives
 proc connect_scan_out {block index net} {
   set port [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$port getNet]
-  $port connect $net
+  set box [[$net getFirstOutput] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
   set loads 0
   foreach iterm [$tie_net getITerms] {
     if {[$iterm isInputSignal]} { incr loads }
