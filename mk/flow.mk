@@ -64,7 +64,7 @@ forget_from = mkdir -p $(TILE_STAMPS) && find $(TILE_STAMPS) -name '[$(1)-9]*' -
 
 .PHONY: tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-grt
 .PHONY: tile-route tile-finish tile-views tile-abstract
-.PHONY: check-floorplan-tile tile-cells tile-picture tile-early
+.PHONY: check-floorplan-tile tile-cells tile-picture tile-early tile-clock-report
 
 tile-synth: $(TILE_SYNTH_STAMP)
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
@@ -154,6 +154,14 @@ TILE_CELLS_ODB ?= $(TILE_RESULTS)/3_place.odb
 tile-cells:
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_cells.tcl \
 	  RUN_LOG_NAME_STEM=cells CELLS_ODB=$(TILE_CELLS_ODB)
+
+# Insertion delay and skew of the routed tile at both corners
+tile-clock-report: $(TILE_FINISH_STAMP)
+	for corner in slow fast; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock.tcl \
+	    RUN_LOG_NAME_STEM=clock_$$corner CLOCK_CORNER=$$corner \
+	    CLOCK_ODB=$(TILE_RESULTS)/6_final.odb CLOCK_SPEF=$(TILE_RESULTS)/6_final.spef || exit 1; \
+	done
 
 tile-picture: $(TILE_DETAIL_STAMP)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
