@@ -91,39 +91,50 @@ proc loads {pin} {
   return $count
 }
 
+# Drivers are listed one space in, the unannotated loads of a partly annotated one two
+proc drivers {list} {
+  set found {}
+  foreach line [split $list \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   set text [captured {report_parasitic_annotation -report_unannotated}]
   set report [open $::env(FLAT_OUT)/annotation.rpt w]
   puts $report $text
   close $report
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text \
-          -> listed names partial]} {
+  set pattern {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)}
+  if {![regexp $pattern $text -> full full_list partial partial_list]} {
     error "report_parasitic_annotation: no driver counts in annotation.rpt"
   }
-  set names [split [string trim $names] \n]
-  if {[llength $names] != $listed} {
-    error "report_parasitic_annotation: $listed unannotated drivers, [llength $names] names"
-  }
-  set loaded 0
-  set unloaded 0
-  set ideal 0
-  foreach name $names {
-    set pin [sta::find_pin [string trim $name]]
-    if {$pin eq "NULL"} {
-      error "report_parasitic_annotation: no pin $name"
+  set counts [dict create unannotated 0 partially_unannotated 0 unloaded 0 ideal_clock_drivers 0]
+  foreach kind {unannotated partially_unannotated} listed [list $full $partial] names [list $full_list $partial_list] {
+    set names [drivers $names]
+    if {[llength $names] != $listed} {
+      error "report_parasitic_annotation: $listed $kind drivers, [llength $names] names"
     }
-    if {![loads $pin]} {
-      incr unloaded
-    } elseif {!$::clock_tree_built && [sta::is_clock $pin]} {
-      incr ideal
-    } else {
-      incr loaded
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "report_parasitic_annotation: no pin $name"
+      }
+      if {![loads $pin]} {
+        dict incr counts unloaded
+      } elseif {!$::clock_tree_built && [sta::is_clock $pin]} {
+        dict incr counts ideal_clock_drivers
+      } else {
+        dict incr counts $kind
+        puts "$kind driver [get_full_name $pin]"
+      }
     }
   }
-  figure unannotated $loaded
-  figure unloaded $unloaded
-  figure ideal_clock_drivers $ideal
-  figure partially_unannotated $partial
+  dict for {name count} $counts {
+    figure $name $count
+  }
 }
 
 # Slack
