@@ -1352,6 +1352,10 @@
   endfunction
 
   initial begin
+    // The design's assertions hold from the power-on reset on. From a random
+    // start state they would fire before that reset has acted.
+    $assertoff;
+
     // Settings
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1439,6 +1443,7 @@
     rst_n = 1;
     wait_pclk(10);
     monitors_on = 1;
+    $asserton;
 
     case (test_name)
       "workload": test_workload();
