@@ -10,43 +10,76 @@ TOP_CONFIG = flow/rgf_top/config.mk
 # Both levels map to the same cells
 TOP_DONT_USE = $(TILE_DONT_USE)
 
+# Tile views
+# CI builds the top on the placed tile's views, every other goal on the routed
+# tile's, which the top's sign-off reads.
+ifneq ($(filter ci ci-summary,$(or $(MAKECMDGOALS),ci)),)
+TILE_VIEWS_FROM ?= placed
+endif
+TILE_VIEWS_FROM ?= routed
+ifeq ($(TILE_VIEWS_FROM),placed)
+TOP_TILE_VIEWS = $(TILE_PLACED_VIEWS)
+TOP_TILE_VIEW_STAMP = $(TILE_ABSTRACT_STAMP)
+else
+TOP_TILE_VIEWS = $(TILE_RESULTS)
+TOP_TILE_VIEW_STAMP = $(TILE_VIEW_STAMP)
+endif
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	TILE_VIEWS=$(TILE_RESULTS)
+	FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 # Stage inputs
 # As for the tile, a stage's stamp is named by a hash of its inputs and of the
 # stage before. The tile's views are inputs of the top's synthesis.
 TOP_RTL = $(filter-out rtl/rgf_tile%.sv,$(wildcard rtl/*.sv))
 TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/rgf_top/rgf_top.sdc $(sort $(TOP_RTL)) \
-	$(addprefix $(TILE_RESULTS)/,rgf_tile.lef rgf_tile_slow.lib rgf_tile_fast.lib)
+	$(addprefix $(TOP_TILE_VIEWS)/,rgf_tile.lef rgf_tile_slow.lib rgf_tile_fast.lib)
 TOP_FLOORPLAN_INPUTS = flow/rgf_top/macros.tcl flow/rgf_top/pdn.tcl \
 	flow/common/scan_replace.tcl
 TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 	flow/rgf_top/scan_stitch.tcl flow/common/check_placed.tcl
 
+TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
+	flow/rgf_top/post_cts.tcl flow/common/clock_gates.tcl
+TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl
+TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
+
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH = $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH = $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_DETAIL_HASH = $(call content_hash,$(TOP_PLACE_HASH),)
+TOP_CTS_HASH = $(call content_hash,$(TOP_DETAIL_HASH),$(TOP_CTS_INPUTS))
+TOP_GRT_HASH = $(call content_hash,$(TOP_CTS_HASH),$(TOP_GRT_INPUTS))
+TOP_ROUTE_HASH = $(call content_hash,$(TOP_GRT_HASH),)
+TOP_FINISH_HASH = $(call content_hash,$(TOP_ROUTE_HASH),$(TOP_FINISH_INPUTS))
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/1-synth-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/2-floorplan-$(TOP_FLOORPLAN_HASH)
 TOP_PLACE_STAMP = $(TOP_STAMPS)/3-place-$(TOP_PLACE_HASH)
 TOP_DETAIL_STAMP = $(TOP_STAMPS)/4-detail-$(TOP_DETAIL_HASH)
+TOP_CTS_STAMP = $(TOP_STAMPS)/5-cts-$(TOP_CTS_HASH)
+TOP_GRT_STAMP = $(TOP_STAMPS)/6-grt-$(TOP_GRT_HASH)
+TOP_ROUTE_STAMP = $(TOP_STAMPS)/7-route-$(TOP_ROUTE_HASH)
+TOP_FINISH_STAMP = $(TOP_STAMPS)/8-finish-$(TOP_FINISH_HASH)
 
-top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]-*' -delete
+top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]*' -delete
 
 .PHONY: top-synth top-floorplan top-place top-detail-place top-congestion
+.PHONY: top-cts top-grt top-route top-finish
 .PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early
 
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 top-detail-place: $(TOP_DETAIL_STAMP)
+top-cts: $(TOP_CTS_STAMP)
+top-grt: $(TOP_GRT_STAMP)
+top-route: $(TOP_ROUTE_STAMP)
+top-finish: $(TOP_FINISH_STAMP)
 
-$(TOP_SYNTH_STAMP): $(TILE_VIEW_STAMP)
+$(TOP_SYNTH_STAMP): $(TOP_TILE_VIEW_STAMP)
 	$(call top_forget_from,1)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -66,6 +99,27 @@ $(TOP_PLACE_STAMP): $(TOP_FLOORPLAN_STAMP)
 $(TOP_DETAIL_STAMP): $(TOP_PLACE_STAMP)
 	$(call top_forget_from,4)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(TOP_CTS_STAMP): $(TOP_DETAIL_STAMP)
+	$(call top_forget_from,5)
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
+	$(call top_forget_from,6)
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
+	$(call top_forget_from,7)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_FINISH_STAMP): $(TOP_ROUTE_STAMP)
+	$(call top_forget_from,8)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 	touch $@
 
 # Global route of the placed top, the congestion map, the central cut and

@@ -9,11 +9,12 @@ export PLATFORM = asap7
 export NUM_CORES = 4
 
 # Tile views
-# The placed tile's abstract stands in for rgf_tile, so its RTL is kept out of synthesis.
+# The tile's abstract stands in for rgf_tile, so its RTL is kept out of synthesis.
 TILE_VIEWS ?= $(RGF_ROOT)/build/flow/rgf_tile/results/asap7/rgf_tile/base
 TILE_LEF ?= $(TILE_VIEWS)/rgf_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/rgf_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/rgf_tile_fast.lib
+TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
@@ -25,6 +26,7 @@ export SDC_FILE = $(TOP_FLOW)/rgf_top.sdc
 export PROJECT_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Corners
 # Synthesis maps at the slow corner. Later steps load both corners, with the macros'
@@ -69,3 +71,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and final report, kept apart so that their changes don't rerun
+# synthesis
+include $(TOP_FLOW)/late_stages.mk
