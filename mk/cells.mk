@@ -1,12 +1,16 @@
 # SLVT share and gated-flop share of the whole design
 
-# The final databases unless told otherwise (MEASURE_STAGE=3_place, say)
+# The final databases unless told otherwise (MEASURE_STAGE=3_place, or
+# MEASURE_TOP_STAGE alone)
 MEASURE_STAGE ?= 6_final
-MEASURE_WORK = build/checks_power/$(MEASURE_STAGE)
-MEASURE_TILE_DB = build/flow/rgf_tile/results/asap7/rgf_tile/base/$(MEASURE_STAGE).odb
-MEASURE_TOP_DB = build/flow/rgf_top/results/asap7/rgf_top/base/$(MEASURE_STAGE).odb
-MEASURE_TILE_NETLIST = $(MEASURE_WORK)/rgf_tile.v
-MEASURE_TOP_NETLIST = $(MEASURE_WORK)/rgf_top.v
+MEASURE_TILE_STAGE ?= $(MEASURE_STAGE)
+MEASURE_TOP_STAGE ?= $(MEASURE_STAGE)
+MEASURE_RESULTS = build/flow/rgf_$(1)/results/asap7/rgf_$(1)/base/$(2)
+MEASURE_TILE_DB = $(call MEASURE_RESULTS,tile,$(MEASURE_TILE_STAGE).odb)
+MEASURE_TOP_DB = $(call MEASURE_RESULTS,top,$(MEASURE_TOP_STAGE).odb)
+MEASURE_TILE_NETLIST = build/checks_power/netlists/rgf_tile_$(MEASURE_TILE_STAGE).v
+MEASURE_TOP_NETLIST = build/checks_power/netlists/rgf_top_$(MEASURE_TOP_STAGE).v
+MEASURE_WORK = build/checks_power/tile_$(MEASURE_TILE_STAGE)_top_$(MEASURE_TOP_STAGE)
 
 # Typical Liberty of all three thresholds and the SRAM
 MEASURE_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,6 +34,7 @@ $(MEASURE_TOP_NETLIST): $(MEASURE_TOP_DB) checks/cells/write_netlist.tcl
 .PHONY: cells-share cells-share-fails
 
 cells-share: $(MEASURE_TILE_NETLIST) $(MEASURE_TOP_NETLIST)
+	mkdir -p $(MEASURE_WORK)
 	CELL_LIBERTY='$(MEASURE_LIBERTY)' TILE_NETLIST=$(MEASURE_TILE_NETLIST) TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 	  $(MEASURE_STA) checks/cells/cell_shares.tcl 2>&1 | grep -v '^Warning' | tee $(MEASURE_WORK)/cell_shares.log
 
