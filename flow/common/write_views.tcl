@@ -10,7 +10,14 @@ read_db $::env(VIEW_ODB)
 # The views are written without port drivers, because write_timing_model
 # would add the clock driver's delay to every arc.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
+
+# The arcs must carry the level's own clock tree, which the insertion delay in
+# the view also states. With ideal clocks the fast view gave 55 ps from clk to
+# pix_data against 166 ps of insertion, and the top, balanced to the tiles'
+# registers, missed hold on every tile output by some 200 ps.
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)

@@ -14,6 +14,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # that the shift paths of the top's own chains are timed and get hold repair too.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Free in the flow, the test controls also reach the pclk flops, where the crossing
+  # bound below would time them against clk edges unrelated to pclk. They are static
+  # in every mode, so the flow leaves those paths out.
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks pclk]
 }
 
 # Drivers and loads
