@@ -64,7 +64,7 @@ forget_from = mkdir -p $(TILE_STAMPS) && find $(TILE_STAMPS) -name '[$(1)-9]*' -
 
 .PHONY: tile-synth tile-floorplan tile-place tile-detail-place tile-cts tile-grt
 .PHONY: tile-route tile-finish tile-views tile-abstract
-.PHONY: check-floorplan-tile tile-cells tile-picture tile-early tile-clock-report
+.PHONY: check-floorplan-tile tile-cells tile-picture tile-early tile-clock-report tile-picture-routed
 
 tile-synth: $(TILE_SYNTH_STAMP)
 tile-floorplan: $(TILE_FLOORPLAN_STAMP)
@@ -165,7 +165,13 @@ tile-clock-report: $(TILE_FINISH_STAMP)
 
 tile-picture: $(TILE_DETAIL_STAMP)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
-	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_tile_placed.png
+	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_tile_placed.png \
+	  PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_WIDTH=240
+
+tile-picture-routed: $(TILE_FINISH_STAMP)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE=$(CURDIR)/doc/rgf_tile_routed.png \
+	  PICTURE_ODB=$(TILE_RESULTS)/6_final.odb PICTURE_WIDTH=200
 
 tile-early: $(TILE_PLACE_STAMP)
 	signoff run signoff/rgf_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb

@@ -67,7 +67,7 @@ TOP_FINISH_STAMP = $(TOP_STAMPS)/8-finish-$(TOP_FINISH_HASH)
 top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]*' -delete
 
 .PHONY: top-synth top-floorplan top-place top-detail-place top-congestion
-.PHONY: top-cts top-grt top-route top-finish
+.PHONY: top-cts top-grt top-route top-finish top-picture-routed
 .PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early
 
 top-synth: $(TOP_SYNTH_STAMP)
@@ -157,7 +157,13 @@ top-cells:
 
 top-picture: $(TOP_DETAIL_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
-	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_top_placed.png
+	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_top_placed.png \
+	  PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_WIDTH=240
+
+top-picture-routed: $(TOP_FINISH_STAMP)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed PICTURE=$(CURDIR)/doc/rgf_top_routed.png \
+	  PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_WIDTH=320
 
 top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/rgf_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb

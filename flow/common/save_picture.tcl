@@ -1,6 +1,6 @@
-# Picture of a placed level
+# Picture of a level
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(PICTURE_ODB)
 
 # The rails on M1 and M2 would cover every cell, so the session drops the
 # grid's wires before drawing. The supply pins stay.
@@ -9,4 +9,4 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 240 $::env(PICTURE)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
