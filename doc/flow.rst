@@ -97,7 +97,6 @@ At placement, with ideal clocks, the tile used this much of its share:
 group                         worst setup slack at SS, ideal clock
 ============================= ==================================================
 window row                    268 ps (``win_i[55]`` to ``input_intensity_q[55]``)
-``win_valid``, ``tbl_we``     339 ps (to the root clock gate's enable)
 table bus                     282 ps
 reset                         213 ps
 ``scan_en``, ``test_mode``    300 ps (tree to the 1,960 ``SE`` pins)
@@ -105,20 +104,28 @@ result                        177 ps (``pix_valid`` register to its port)
 ``scan_out``                  191 ps
 ============================= ==================================================
 
-With ideal clocks every port has room to spare. The clock tree takes it back
-on the paths that end at the root gate (run record "Tile: port budgets of
-the root clock gate").
+With ideal clocks every port has room to spare. These figures are from the
+placement before the wake level, when ``win_valid`` and ``tbl_we`` still
+reached the root gate. Since then no port drives a clock-gate enable, and
+after routing the worst port path is ``win_valid`` to the input registers
+(see "Clock tree").
 
 Timing views
 ~~~~~~~~~~~~
 
 The top places the tile from a LEF abstract and one Liberty view a corner,
-all written from the placed tile by ``flow/common/write_views.tcl``. Each
-corner is written in a session of its own, because with several corners
-loaded every view gets the slow corner's clock to output. The views are
-written without port drivers (the SDC skips them when ``::timing_view`` is
-set), because ``write_timing_model`` would add the clock driver's delay to
-every arc.
+written from the routed tile and its extracted parasitics by
+``flow/common/write_views.tcl``. Each corner is written in a session of its
+own, because with several corners loaded every view gets the slow corner's
+clock to output. The views are written without port drivers (the SDC skips
+them when ``::timing_view`` is set), because ``write_timing_model`` would
+add the clock driver's delay to every arc. The views carry the insertion
+delay from ``clk`` to the registers, which the top's clock tree balances
+against: 272 ps slow, 204 ps typical and 166 ps fast.
+
+CI cannot wait for a routed tile, so ``make tile-abstract`` writes the same
+views from the placed tile into a folder of their own, and the top's flow in
+CI is built on those.
 
 Synthesis
 ---------
@@ -263,6 +270,56 @@ layers, the clock at the middle, the pixel order, the scan flop share and
 the chains traced from each ``scan_in``. Each level has its own section in
 the script, picked by the block's name.
 
+Clock tree
+----------
+
+The tile's clock tree is built by ``flow/rgf_tile/clock.tcl`` before the
+tree builder runs, and balanced after it by ``flow/rgf_tile/post_cts.tcl``.
+
+- Every register but four hangs behind the root gate ``u_root_gate``. The
+  script places it in the top row, right under the ``clk`` pin, and makes it
+  an ``ICGx4`` of the LVT flavour. All other gates become ``ICGx2`` LVT
+  gates (the wrapper instantiates the smallest RVT one).
+- The tree is built from BUFx4, BUFx8 and BUFx12f LVT buffers. Clock wires
+  are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um,
+  since the router keeps them on M4 to M6.
+- Four registers see every edge: ``reset_q``, ``wake_q`` and the two strobe
+  registers. Their inputs come from ports, whose budgets count from the mean
+  register arrival, so the post-tree step delays their clock to within 40 ps
+  of that mean if the tree left them early. On the current tree it found
+  them late enough and added nothing.
+
+Then the SDC is read again with ``::clock_tree_built`` set, and timing is
+repaired at both corners with a hold margin of 10 ps.
+
+``make tile-clock-report`` measures the routed tile with its extracted
+parasitics:
+
+====== =================== ======== =======
+corner register insertion  mean     skew
+====== =================== ======== =======
+SS     255 to 303 ps       279 ps   48 ps
+FF     147 to 183 ps       164 ps   36 ps
+====== =================== ======== =======
+
+Routing
+-------
+
+Global routing uses M2 to M6 with the platform's layer adjustment, and the
+clock nets M4 to M6. The routed tile has no overflow, no DRC marker from the
+router and no antenna violation. The tile after routing:
+
+==================== ===============================
+figure               value
+==================== ===============================
+cells (no fill, tap) 17,138, of them 2,476 buffers
+cell area            2,329 um2, 55.1% of the core
+flops                1,961, all scan flops
+clock gates          32
+LVT / RVT / SLVT     20.3% / 67.7% / 12.0%
+global route         M2 36%, M3 38%, no overflow
+==================== ===============================
+
 Make targets
 ------------
 
@@ -273,7 +330,13 @@ tile-synth           synthesis
 tile-floorplan       floorplan, pins, scan flops, taps, power grid
 tile-place           global placement, chains and the placement checks (CI)
 tile-detail-place    resizing and detailed placement
-tile-abstract        LEF and the slow, fast and typical Liberty views
+tile-abstract        LEF and Liberty views of the placed tile, for CI's top
+tile-cts             clock tree, balancing and timing repair
+tile-grt             global route with repair and antenna repair
+tile-route           detailed route and fill cells
+tile-finish          final database, netlist, SPEF, report and GDS
+tile-views           LEF and the slow, fast and typical Liberty views
+tile-clock-report    insertion delay and skew at SS and FF
 check-floorplan-tile floorplan and scan targets on the globally placed tile (CI)
 tile-early           sign-off's early run on the globally placed tile (CI)
 tile-cells           cell counts of a database (``TILE_CELLS_ODB``)
@@ -286,9 +349,8 @@ inputs and of the stage before, so a stage runs again when an input's
 content changes, never for a date alone. Rebuilding a stage drops the stamps
 of the stages after it. The flow runs on six threads.
 
-From scratch the stages took 60 s (synthesis), 61 s (floorplan), 76 s
-(global placement and checks), 54 s (resizing and detailed placement) and
-22 s (views).
+From scratch, the whole tile to its views takes about 25 minutes, most of
+it in detailed routing.
 
 .. image:: rgf_tile_placed.png
    :width: 240
