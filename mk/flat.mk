@@ -72,10 +72,12 @@ flat-timing-fails:
 	grep -q '^CHECK flat_func_SS_unannotated_drivers [1-9][0-9]* 0 FAIL' $(FLAT_FAILS)/cut.log
 	@echo "flat timing fails on both bad inputs"
 
-# Placed netlists and estimated parasitics of both levels
+# Netlists and estimated parasitics of both levels, from placement or clock tree
+FLAT_VIEW_STAGE ?= 3_place
+
 flat-placed-views:
 	mkdir -p $(FLAT_PLACED)/logs
-	$(TILE_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/checks/flat/placed_views.tcl RUN_LOG_NAME_STEM=tile \
+	$(TILE_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/checks/flat/placed_views.tcl RUN_LOG_NAME_STEM=tile VIEW_STAGE=$(FLAT_VIEW_STAGE) \
 	  LOG_DIR=$(FLAT_PLACED)/logs VIEW_SPEF=$(FLAT_PLACED)/rgf_tile.spef VIEW_NETLIST=$(FLAT_PLACED)/rgf_tile.v
-	$(TOP_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/checks/flat/placed_views.tcl RUN_LOG_NAME_STEM=top \
+	$(TOP_ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/checks/flat/placed_views.tcl RUN_LOG_NAME_STEM=top VIEW_STAGE=$(FLAT_VIEW_STAGE) \
 	  LOG_DIR=$(FLAT_PLACED)/logs VIEW_SPEF=$(FLAT_PLACED)/rgf_top.spef VIEW_NETLIST=$(FLAT_PLACED)/rgf_top.v

@@ -19,7 +19,7 @@ SESSIONS = [(mode, check, corner, role)
             for mode in SDC
             for check, corner, role in (("setup", "SS", "slow"), ("hold", "FF", "fast"))]
 FIGURES = ["tile_copies", "leaf_cells", "floating_tile_inputs", "worst_slack", "total_negative_slack",
-           "unconstrained"]
+           "violations", "unconstrained"]
 PARASITIC_FIGURES = ["unannotated", "unloaded", "ideal_clock_drivers", "partially_unannotated"]
 
 
@@ -165,6 +165,9 @@ def main():
             if int(found["ideal_clock_drivers"][0]):
                 print(f"NOTE {mode} {corner}: {found['ideal_clock_drivers'][0]} more unannotated drivers "
                       "are on ideal clocks")
+        inside, outside = found["violations"]
+        if int(inside) + int(outside):
+            print(f"NOTE {mode} {corner} {check}: {inside} violating endpoints inside the tiles, {outside} in the top")
         if "worst_path" in found:
             start, end = found["worst_path"]
             print(f"PATH {mode} {corner} {check} from {start} to {end}")

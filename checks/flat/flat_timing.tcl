@@ -147,6 +147,21 @@ if {[llength $worst]} {
   set worst [lindex $worst 0]
   figure worst_path [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]
 }
+# Violating endpoints inside the tiles, which the top's sign-off does not see
+set inside 0
+set outside 0
+set report [open $::env(FLAT_OUT)/tile_violations.rpt w]
+foreach end [find_timing_paths -path_delay $path_delay -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  if {[regexp {^g_tile\[\d+\]\.u_tile/} $endpoint]} {
+    incr inside
+    puts $report [format "%8.1f %s from %s" [get_property $end slack] $endpoint [get_full_name [get_property $end startpoint]]]
+  } else {
+    incr outside
+  }
+}
+close $report
+figure violations $inside $outside
 report_checks -path_delay $path_delay -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $::env(FLAT_OUT)/$side.rpt
 

@@ -56,6 +56,9 @@ exits non-zero on any FAIL.
 | `floating_tile_inputs`           | 0     | tile input pins with no net in the top                   |
 | `unannotated_drivers`            | 0     | drivers with loads that no SPEF annotates, fully or in part |
 
+A `NOTE` line counts the violating endpoints inside the tiles and in the top,
+since the first are the ones that the top's sign-off cannot see.
+
 A driver with no load (the unused `apb_paddr[1:0]`) is counted apart, since
 there is no wire to extract. With `--ideal-clocks`, drivers of clock nets are
 counted apart as well. A `PATH` line names the worst path's start and end, and
@@ -66,7 +69,8 @@ time, or a report that cannot be read ends the run with
 `CHECK flat_timing unmeasured - FAIL` and the reason.
 
 Reports of each session are kept in its folder under `build/checks_flat/`:
-`setup.rpt` or `hold.rpt` with the ten worst paths, `annotation.rpt`,
+`setup.rpt` or `hold.rpt` with the ten worst paths, `tile_violations.rpt`
+with every violating endpoint inside a tile, `annotation.rpt`,
 `unconstrained.rpt` and `sta.log`.
 
 ## Running
@@ -85,6 +89,7 @@ and once with a tile SPEF cut after its first 200 nets. The first must stop on
 the missing file and the second on unannotated drivers.
 
 Before routing, `make flat-placed-views` writes netlists and
-placement-estimated SPEFs of both placed databases, and `FLAT_FROM=placed`
-times them with ideal clocks. Those figures only show that the check works,
+placement-estimated SPEFs of both placed databases (`FLAT_VIEW_STAGE=4_cts`
+takes the clock-tree databases instead), and `FLAT_FROM=placed` times them
+with ideal clocks. Those figures only show that the check works,
 since there is no clock tree and no extracted wire.
