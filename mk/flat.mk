@@ -6,8 +6,8 @@ FLAT_SCRIPT = python3 checks/flat/flat_timing.py
 # Inputs
 # Sign-off's own layout netlists and extraction by default. FLAT_FROM=orfs takes the
 # flow's final netlists and its one SPEF for both corners. FLAT_FROM=placed takes both
-# levels' placed databases with estimated wires and ideal clocks, before routing
-# (make flat-placed-views first).
+# levels' databases before routing, with estimated wires, and with ideal clocks unless
+# FLAT_VIEW_STAGE names the clock-tree stage (make flat-placed-views first).
 FLAT_TILE_RUN ?= build/signoff/full-tile
 FLAT_TOP_RUN ?= build/signoff/full-top
 FLAT_PLACED = $(CURDIR)/$(FLAT_OUT)/placed_views
@@ -27,7 +27,7 @@ FLAT_TILE_SPEF_FAST = $(FLAT_PLACED)/rgf_tile_fast.spef
 FLAT_TOP_SPEF_SLOW = $(FLAT_PLACED)/rgf_top_slow.spef
 FLAT_TOP_SPEF_FAST = $(FLAT_PLACED)/rgf_top_fast.spef
 FLAT_SIGNOFF_REPORT ?=
-FLAT_OPTIONS = --ideal-clocks
+FLAT_OPTIONS = $(if $(filter 3_place,$(FLAT_VIEW_STAGE)),--ideal-clocks)
 else
 FLAT_TILE_NETLIST = $(FLAT_TILE_RUN)/layout/final.v
 FLAT_TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v

@@ -90,6 +90,6 @@ the missing file and the second on unannotated drivers.
 
 Before routing, `make flat-placed-views` writes netlists and
 placement-estimated SPEFs of both placed databases (`FLAT_VIEW_STAGE=4_cts`
-takes the clock-tree databases instead), and `FLAT_FROM=placed` times them
-with ideal clocks. Those figures only show that the check works,
-since there is no clock tree and no extracted wire.
+takes the clock-tree databases instead), and `FLAT_FROM=placed` times them,
+with ideal clocks at placement. Such figures are estimates, because no wire
+is extracted yet, and at placement there is no clock tree either.
