@@ -1,0 +1,43 @@
+# Sign-off of both levels from a clean checkout
+
+SIGNOFF_TILE_OUT = build/signoff/full-tile
+SIGNOFF_TOP_OUT = build/signoff/full-top
+
+.PHONY: signoff signoff-tile signoff-top handoff
+
+signoff-tile: $(TILE_VIEW_STAMP)
+	signoff run signoff/rgf_tile.toml --out $(SIGNOFF_TILE_OUT)
+
+# The top's check of its levels reads the tile's run, so the tile goes first
+signoff-top: $(TOP_FINISH_STAMP) signoff-tile
+	signoff run signoff/rgf_top.toml --out $(SIGNOFF_TOP_OUT)
+
+# The command at both levels, then the project's own checks. Every step runs
+# even when one before it fails, and the target fails if any did.
+SIGNOFF_STEPS = signoff-tile signoff-top scan-shift-tile scan-shift-top reset-x \
+	cells-share power-ratio flat-timing
+
+signoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
+	echo "signoff steps passed: $(SIGNOFF_STEPS)"
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+
+handoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
+	mkdir -p $(HANDOFF)/rgf_tile $(HANDOFF)/rgf_top
+	cp $(addprefix $(TILE_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc rgf_tile.lef \
+	  rgf_tile_slow.lib rgf_tile_typical.lib rgf_tile_fast.lib) $(HANDOFF)/rgf_tile/
+	cp flow/rgf_tile/rgf_tile.sdc flow/rgf_tile/rgf_tile_shift.sdc $(HANDOFF)/rgf_tile/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(HANDOFF)/rgf_top/
+	cp flow/rgf_top/rgf_top.sdc flow/rgf_top/rgf_top_shift.sdc $(HANDOFF)/rgf_top/
+	for corner in slow fast typical; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_DIR=$(CURDIR)/$(HANDOFF)/rgf_top || exit 1; \
+	done
