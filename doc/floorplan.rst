@@ -133,6 +133,13 @@ and the tiles, which the global router would otherwise fill with port wires
 running along the edge. The spans are computed from the placed macros, and
 the pin placer orders the pins within them.
 
+The buffer of each south port is moved, after global placement, to the
+bottom of the band straight north of its pin. Left to legalization, these
+buffers landed in the channel rows at the die edge, and their nets then ran
+along the edge over the tiles, where no horizontal layer is free: the first
+global route with a clock tree overflowed in 335 places, all of them on
+``s_axis_tdata`` and APB nets over the south tiles of columns 0 to 2.
+
 Keep-outs
 ---------
 
@@ -145,10 +152,34 @@ Clocking
 --------
 
 ``clk`` and ``pclk`` enter at the middle of the south edge, in the channel
-between tile columns 3 and 4, and climb it to the band. The clock tree is not
-built at the stage recorded here. It is to run as a trunk along the band with
-a tap at each tile column and each SRAM pair, balanced to the tiles'
-registers through the insertion delay in the tiles' timing views.
+between tile columns 3 and 4. The clock tree is built in three steps.
+
+``flow/rgf_top/clock.tcl`` builds the trunks before the tree builder runs. A
+buffer at the pin drives ``clock_root`` in the alignment gap, at the middle
+of the band. From there a tile trunk and a register trunk run along the band:
+
+- The tile trunk has a spine buffer in a pair channel of each half and a tap
+  per tile column in the band's south strip, right under the column's two
+  clock pins. It drives the sixteen tile clock pins and nothing else.
+- The register trunk starts at ``clock_register_root``, has a spine in each
+  half and a tap at every column that is clear of the SRAMs and in every pair
+  channel. Each of the top's flops and clock gates hangs on the nearest tap,
+  the SRAMs through the gates of their buffers.
+
+The tree builder then builds below every tap and gate and balances the
+whole tree at once, counting each tile with the insertion delay of its
+timing view (272 ps at SS), so that the top's registers meet the tiles'
+registers rather than their clock pins. When it was given only the tap nets
+(``-clk_nets``), it balanced each net on its own, and the groups of the
+top's registers spread from 339 to 595 ps.
+
+``flow/rgf_top/post_cts.tcl`` measures the result with placement
+parasitics. It pads, with buffers in front of them, any tile, clock gate or
+leaf group of ungated flops that came out more than 20 ps early against the
+tiles' registers, and moves the register trunk as a whole. Every gate is an
+LVT ``ICGx2``, and clock wires are estimated on M5.
+
+``pclk`` gets a small tree of its own from the tree builder.
 
 Power
 -----
