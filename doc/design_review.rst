@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it. Each row gives the failing case, its
 severity, what was changed and the test or run that covers it. Rows DR12 and
-DR13 come from a second reading of the plan, and DR14 from a simulation of
-the first RTL.
+DR13 come from a second reading of the plan, DR14 from a simulation of the
+first RTL, and DR15 from a trial clock tree. The change of DR15 touches the
+tile's ports and has not had a reading of its own yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +55,10 @@ the first RTL.
      - Every clock gate is forced open while its domain is in reset, inside
        ``rgf_clock_gate``.
      - bench runs ``reset_random`` (both resets from a random state, then
-       a checked frame tile); gate-level simulation from random and
-       all-ones starts and the four-state reset simulation are not run yet
+       a checked frame tile); sign-off's gate-level simulation from random
+       and all-ones starts (tile signed off, run record "Tile: clock tree,
+       routing and the first full sign-off"); four-state reset simulation
+       ``make reset-x`` in CI
    * - DR6
      - An APB write of START is in flight when ``rst_n`` falls. After release
        the clk side still sees the request and carries it out, although the
@@ -82,8 +85,9 @@ the first RTL.
      - serious
      - The outline is sized for 58% in the final routed tile and confirmed
        at placement.
-     - tile floorplan check in CI (utilization at placement); run record
-       "Tile: first placement"
+     - tile floorplan check in CI (utilization at placement); the routed
+       tile holds 55.7% (run record "Tile: clock tree, routing and the first
+       full sign-off")
    * - DR9
      - Only M6 crosses the band over the 84 um of macro edge, and ports at
        the south middle would add their nets to read data and network nets
@@ -131,3 +135,15 @@ the first RTL.
      - Pass 1 runs seven strips at ``TILES = 12`` (7,980 read cycles against
        8,160 in proportion).
      - project test ``make bench-tiles12``
+   * - DR15
+     - The tile's root clock gate is clocked some 300 ps ahead of the
+       registers that the port budgets count from, and its enable came
+       from ``win_valid`` and ``tbl_we``. After a trial tree that path was
+       177 ps short at the common budget.
+     - serious
+     - A new tile input ``win_wake``, registered on the free clock, alone
+       enables the root gate. The sequencer raises it on leaving idle and
+       lowers it once the job is written. No port drives a gate enable.
+     - tile sign-off (setup +27 ps at SS); assertions in ``rgf_tile`` on a
+       strobe while asleep and on work left when the wake falls, seen to
+       fire on a sequencer that drops it early
