@@ -91,33 +91,37 @@ proc loads {pin} {
   return $count
 }
 
-# Drivers are listed one space in, the unannotated loads of a partly annotated one two
-proc drivers {list} {
-  set found {}
-  foreach line [split $list \n] {
-    if {[regexp {^ (\S+)$} $line -> name]} {
-      lappend found $name
-    }
-  }
-  return $found
-}
-
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   set text [captured {report_parasitic_annotation -report_unannotated}]
   set report [open $::env(FLAT_OUT)/annotation.rpt w]
   puts $report $text
   close $report
-  set pattern {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially unannotated drivers\.(.*)}
-  if {![regexp $pattern $text -> full full_list partial partial_list]} {
+
+  # Drivers are listed one space in, the unannotated loads of a partly annotated one two
+  set listed {}
+  set names {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partly]} {
+      set kind [expr {$partly eq "" ? "unannotated" : "partially_unannotated"}]
+      dict set listed $kind $count
+      dict set names $kind {}
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend names $kind $name
+    } elseif {[string trim $line] ne "" && ($kind eq "" || ![regexp {^  \S+$} $line])} {
+      error "report_parasitic_annotation: cannot read the line '$line'"
+    }
+  }
+  if {[dict size $listed] != 2} {
     error "report_parasitic_annotation: no driver counts in annotation.rpt"
   }
+
   set counts [dict create unannotated 0 partially_unannotated 0 unloaded 0 ideal_clock_drivers 0]
-  foreach kind {unannotated partially_unannotated} listed [list $full $partial] names [list $full_list $partial_list] {
-    set names [drivers $names]
-    if {[llength $names] != $listed} {
-      error "report_parasitic_annotation: $listed $kind drivers, [llength $names] names"
+  dict for {kind count} $listed {
+    if {[llength [dict get $names $kind]] != $count} {
+      error "report_parasitic_annotation: $count $kind drivers, [llength [dict get $names $kind]] names"
     }
-    foreach name $names {
+    foreach name [dict get $names $kind] {
       set pin [sta::find_pin $name]
       if {$pin eq "NULL"} {
         error "report_parasitic_annotation: no pin $name"
