@@ -92,6 +92,29 @@ gates), against 26,575 at the first placement. Most of the growth is hold
 buffers on the SRAM inputs and on scan inputs, which the plan allowed for at
 about five an SRAM input.
 
+Flat timing after the tree
+--------------------------
+
+``make flat-timing`` linked the top after its tree (placement estimates for
+its wires, propagated clocks) with sixteen copies of the routed tile's
+netlist and its sign-off SPEF:
+
+========== ===== ================= ========= ==============================
+mode       check worst slack       TNS       endpoints in tiles / in top
+========== ===== ================= ========= ==============================
+func SS    setup -37.0 ps          -1,634 ps 100 / 12
+func FF    hold  -92.5 ps          -26,163   9 / 750
+shift SS   setup +4,944.6 ps       0         0 / 0
+========== ===== ================= ========= ==============================
+
+The setup misses inside the tiles all start at ``u_sequencer.tbl_we`` (and
+three at ``tbl_data``) and end at the tiles' table registers: the clock
+reaches the sequencer's register at 892 ps and tile 15's at 731 ps. The
+table bus runs from the band's west end to every tile in one cycle, so it is
+the first candidate for a register stage in the slices. The hold misses are
+from before the top's repair at global route. None of these are sign-off
+figures.
+
 Not done here
 -------------
 
