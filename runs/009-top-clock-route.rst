@@ -92,6 +92,24 @@ gates), against 26,575 at the first placement. Most of the growth is hold
 buffers on the SRAM inputs and on scan inputs, which the plan allowed for at
 about five an SRAM input.
 
+Repair at global route
+----------------------
+
+With global-route parasitics the flow repaired slew, setup and hold once
+more (about 80 minutes on eight threads)::
+
+    [INFO RSZ-0038] Inserted 392 buffers in 211 nets.
+     final | ... | -223.485 | -9646.0 | -608.9 | 10 | scan_out[21]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+     final | ... | -141.474 | -2412.358 | u_align.row_i[187]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The setup misses end at scan outputs. In functional mode the scan ports keep
+a nominal 10 ps outside the top, and a tile's ``scan_out`` then has one
+cycle to cross the band to the east edge. The hold misses are on ``SI`` pins
+of chains that join flops with clocks far apart. Both stay open and are
+listed below.
+
 Flat timing after the tree
 --------------------------
 
@@ -118,8 +136,7 @@ figures.
 Not done here
 -------------
 
-Timing repair at global route, detailed routing and sign-off of the top are
-in the next record. The hold misses on ``SI`` pins (down to -170 ps on
+Detailed routing and sign-off of the top are in the next record. The hold misses on ``SI`` pins (down to -170 ps on
 ``u_align`` after global route) come from chains that follow location only
 and join flops of groups whose clocks differ by up to 130 ps; ordering the
 chains by clock group was not tried.

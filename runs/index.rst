@@ -15,7 +15,7 @@ run                      stage reached      WNS  TNS     hold WNS overflow DRC a
 005-top-first-place      global route       -4.3 -4.3    -12.2    0        --  4,248
 006-top-floorplan-checks global placement   --   --      --       --       --  --
 008-tile-signoff         sign-off (PASS)    0    0       +6.3     0        0   2,329
-009-top-clock-route      global route       -23  -25     --       0        --  --
+009-top-clock-route      global route       -223 -9,646  -141     0        --  --
 ======================== ================== ==== ======= ======== ======== === ==========
 
 Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so

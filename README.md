@@ -36,7 +36,7 @@ The RTL is not frozen yet.
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | top clock | balanced to the tiles' registers | tiles 716 ps, top 656-785 ps (placement parasitics) | Top: first clock tree |
 | top global route | no overflow | 0 overflow | Top: first clock tree |
-| top setup and hold, routed | 909 ps; hold at FF | not routed yet | |
+| top setup and hold at global route | 909 ps; hold at FF | -223 ps (scan outputs in functional mode), hold -141 ps (scan inputs) | Top: first clock tree |
 | top aspect, channels | about 1.6:1, at most 12 um | 1.60:1, 11.70 um | Top: first placement |
 | SLVT share | at most 32% | 10.9% (routed tile, top after its tree) | `make cells-share` |
 | gated flops | at least 95% | 99.8% tile, 98.8% top, 99.6% in all | `make cells-share` |
