@@ -136,7 +136,11 @@ figures.
 Not done here
 -------------
 
-Detailed routing and sign-off of the top are in the next record. The hold misses on ``SI`` pins (down to -170 ps on
+Detailed routing of this database started and ended its first iteration
+with 18,140 violations after 20 minutes (``DRT-0199``), which is usual for a
+first iteration at this size. The run was stopped in its second iteration,
+so it decided nothing. Detailed routing and sign-off of the top are in the
+next record. The hold misses on ``SI`` pins (down to -170 ps on
 ``u_align`` after global route) come from chains that follow location only
 and join flops of groups whose clocks differ by up to 130 ps; ordering the
 chains by clock group was not tried.
