@@ -34,6 +34,10 @@ scan_in             112   in        scan chain inputs: 6 per tile, then 16 of th
 scan_out            112   out       scan chain outputs, same order
 =================== ===== === ===== ==============================================
 
+The scan ports carry data only in shift mode. In functional operation each
+``scan_out`` shows the last flop of its chain, and the SoC must not read it,
+since its setup to the port is not timed in that mode.
+
 Streams
 -------
 

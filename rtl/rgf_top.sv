@@ -320,6 +320,10 @@ module rgf_top #(
     logic [79:0] win_i;
     logic [79:0] win_g;
     logic [15:0] center_g;
+    logic        tile_tbl_we;
+    logic        tile_tbl_copy;
+    logic [3:0]  tile_tbl_addr;
+    logic [31:0] tile_tbl_data;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [5:0]  tile_scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -334,12 +338,20 @@ module rgf_top #(
       .row_code  (row_code),
       .row_i     (row_i[t*16 +: 80]),
       .row_g     (row_g[t*16 +: 80]),
+      .load_we   (tbl_we),
+      .load_copy (tbl_copy),
+      .load_addr (tbl_addr),
+      .load_data (tbl_data),
       .win_valid (win_valid),
       .win_pass  (win_pass),
       .win_row   (win_row),
       .win_i     (win_i),
       .win_g     (win_g),
-      .center_g  (center_g)
+      .center_g  (center_g),
+      .tbl_we    (tile_tbl_we),
+      .tbl_copy  (tile_tbl_copy),
+      .tbl_addr  (tile_tbl_addr),
+      .tbl_data  (tile_tbl_data)
     );
 
     rgf_tile u_tile (
@@ -352,10 +364,10 @@ module rgf_top #(
       .win_i    (win_i),
       .win_g    (win_g),
       .center_g (center_g),
-      .tbl_we   (tbl_we),
-      .tbl_copy (tbl_copy),
-      .tbl_addr (tbl_addr),
-      .tbl_data (tbl_data),
+      .tbl_we   (tile_tbl_we),
+      .tbl_copy (tile_tbl_copy),
+      .tbl_addr (tile_tbl_addr),
+      .tbl_data (tile_tbl_data),
       .pix_valid(pix_valid[t]),
       .pix_pass (pix_pass[t*2 +: 2]),
       .pix_data (pix_data[t*16 +: 16]),

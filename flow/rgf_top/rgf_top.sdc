@@ -75,6 +75,12 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[111]}]
 set_output_delay {*}$pclk_outside -max 10 [get_ports {scan_out[111]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[111]}]
 
+# Nothing reads scan_out in this mode, where each port carries the last flop of its
+# chain, and the tester samples the ports only in shift. A tile's chain would otherwise
+# need to cross the whole die to the east edge in one clk period, so setup to these
+# ports is left out here. The shift mode times them, and the hold check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Resets
 # rst_n and presetn are asynchronous and reach only the first flop of their reset
 # synchronizer. The zero input delay only gives each port a start point for the bound.

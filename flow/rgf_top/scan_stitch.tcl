@@ -46,14 +46,18 @@ foreach inst [$block getInsts] {
 
 # Top chains
 # The pclk flops form chain 111 and the clk flops share chains 96 to 110, so no chain
-# mixes clocks. The clk flops are cut into horizontal stripes of equal count, and each
-# chain runs west to east along its stripe, from its scan_in pin on the west edge to its
-# scan_out pin on the east edge. SDFH has only QN, so every chain inverts at each flop.
-# A synchronizer's first stage stays out of every chain, so that no chain ends on it and
-# it feeds nothing but the second stage.
+# mixes clocks. The clk flops are taken group by group, a group being the flops on one
+# clock net (a gate's output or the ungated trunk), since the tree balances a group's
+# flops among themselves but leaves up to 130 ps between groups. Ordered by location
+# only, the chains joined groups at almost every step, and the worst hold misses after
+# global route were on SI pins. Groups follow each other from west to east by their centre, flops
+# inside a group by x and then y, and the list is cut into chains of equal count.
+# SDFH has only QN, so every chain inverts at each flop. A synchronizer's first stage
+# stays out of every chain, so that no chain ends on it and it feeds nothing but the
+# second stage.
 set longest_chain 600
 set pclk_flops [lmap cell [all_registers -clock pclk -cells] {get_full_name $cell}]
-set clk_flops {}
+set clk_groups {}
 set apb_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -63,17 +67,30 @@ foreach inst [$block getInsts] {
   if {[string map {\\ {}} $name] in $pclk_flops} {
     lappend apb_flops [list $inst $x $y]
   } else {
-    lappend clk_flops [list $inst $x $y]
+    dict lappend clk_groups [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
   }
 }
+
+set ordered_groups {}
+dict for {net flops} $clk_groups {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex $flop 1]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  lappend ordered_groups [list [expr {$sum / [llength $flops]}] [lsort -integer -stable -index 1 $flops]]
+}
+set clk_flops {}
+foreach group [lsort -integer -index 0 $ordered_groups] {
+  lappend clk_flops {*}[lindex $group 1]
+}
+puts "Top clk flops: [llength $clk_flops] in [dict size $clk_groups] clock groups"
 
 set chains {}
 set stripes 15
 set per_chain [expr {([llength $clk_flops] + $stripes - 1) / $stripes}]
-set clk_flops [lsort -integer -index 2 $clk_flops]
 for {set i 0} {$i < $stripes} {incr i} {
-  set stripe [lrange $clk_flops [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
-  lappend chains [expr {96 + $i}] [lsort -integer -index 1 $stripe]
+  lappend chains [expr {96 + $i}] [lrange $clk_flops [expr {$i * $per_chain}] [expr {($i + 1) * $per_chain - 1}]]
 }
 lappend chains 111 [lsort -integer -index 1 $apb_flops]
 
