@@ -205,6 +205,13 @@ and the slices of the outer columns are about 200 um away on each side. The
 tile's share of E3 to E4 is derived in "Filter tile: constraints and physical
 design".
 
+The table bus takes the same way. The sequencer's table registers drive the
+sixteen slices, and each slice registers the bus again next to its tile, so
+a table word reaches the tile's ports one cycle after it leaves the
+sequencer. Driven straight from the sequencer, the bus had one cycle from the
+band's west end to every tile and its table registers, and flat timing after
+the top's clock tree gave -37 ps there.
+
 Tile ports
 ----------
 
@@ -243,7 +250,7 @@ at a fixed latency after its row 4, the same for every tile.
 
 The tile's root clock gate is enabled only by ``win_wake``, registered once
 inside the tile. The sequencer raises it in the cycle in which it leaves
-idle, two cycles before the first table word reaches the tiles, and lowers
+idle, three cycles before the first table word reaches the tiles, and lowers
 it once the last pass of the job has been written, when every tile is
 empty. A row or table word while the registered wake is low, or pipeline
 state left when it falls, is an error that assertions in the tile report.
@@ -307,7 +314,7 @@ rgf_out_packer  GB into the output stream
 rgf_sequencer   strip, row and window walk, pass changes, table loads
 rgf_buffers     twelve macros, their address registers, clock gates and role pointer
 rgf_align       buffer select, lane rotation, pixel offset, center guidance
-rgf_net_slice   one register stage per tile, next to its ports
+rgf_net_slice   one register stage per tile for the window row and the table bus, next to its ports
 rgf_writer      gathers results into words and writes them
 =============== ==================================================================
 

@@ -78,7 +78,7 @@ dict for {net flops} $clk_groups {
     incr sum [lindex $flop 1]
   }
   set flops [lsort -integer -index 2 $flops]
-  lappend ordered_groups [list [expr {$sum / [llength $flops]}] [lsort -integer -stable -index 1 $flops]]
+  lappend ordered_groups [list [expr {$sum / [llength $flops]}] [lsort -integer -index 1 $flops]]
 }
 set clk_flops {}
 foreach group [lsort -integer -index 0 $ordered_groups] {
