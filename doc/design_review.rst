@@ -5,8 +5,12 @@ The plan was reviewed before any design work by readers who had no part in
 it, working concrete cases through it. Each row gives the failing case, its
 severity, what was changed and the test or run that covers it. Rows DR12 and
 DR13 come from a second reading of the plan, DR14 from a simulation of the
-first RTL, and DR15 from a trial clock tree. The change of DR15 touches the
-tile's ports and has not had a reading of its own yet.
+first RTL, DR15 from a trial clock tree and DR16 from flat timing after the
+top's first tree. The change of DR15 touches the tile's ports and has not had
+a reading of its own yet. The change of DR16 had one, which worked the table
+loads after idle, the last word before the first row of a pass, refills, the
+pass 4 to pass 1 boundary, a reset in each cycle of a load, scan and idle
+power through in simulation and found no fault.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +151,16 @@ tile's ports and has not had a reading of its own yet.
      - tile sign-off (setup +27 ps at SS); assertions in ``rgf_tile`` on a
        strobe while asleep and on work left when the wake falls, seen to
        fire on a sequencer that drops it early
+   * - DR16
+     - The sequencer's ``tbl_we`` register drove the table registers of all
+       sixteen tiles in one cycle, from the band's west end to tile 15 at
+       the east end and through about 230 ps inside the tile. Flat timing
+       after the top's tree gave -37 ps there.
+     - serious
+     - Each network slice registers the table bus next to its tile, behind
+       a clock gate of its own. A table word reaches the tile one cycle
+       later, which leaves six cycles between the last word and the first
+       row that reads it.
+     - bench (every run bit-exact); assertions in ``rgf_tile`` on a table
+       strobe while asleep; flat timing of the rebuilt top, which must also
+       time the cross-die path into the slices' gate enables

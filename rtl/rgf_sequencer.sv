@@ -267,8 +267,8 @@ module rgf_sequencer #(
 
   // Tile wake level
   // It rises in the cycle that leaves idle, two cycles ahead of the first
-  // table word, and falls once the last pass of the job is written, when
-  // every tile is empty.
+  // table word here and three ahead of it at the tiles, and falls once the
+  // last pass of the job is written, when every tile is empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_wake <= 1'b0;
