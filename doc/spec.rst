@@ -342,3 +342,12 @@ rgf_out_packer  rgf_sequencer    gb_busy   the output packer still has GB words 
 The sequencer starts a frame tile when ``next_full`` is 1, issuing ``swap``
 one cycle before its first pass-1 read. It does not start pass 2 while
 ``gb_busy`` is 1.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen as of commit ``f9ea8e3``. Its last changes came
+from the first clock trees and routes of both levels: the tile's wake level
+(DR15) and the table bus through the network slices (DR16). A later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+and is listed in this section with that reason. None has been made since.
