@@ -44,6 +44,8 @@ TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
 	flow/rgf_top/post_cts.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl
+TOP_ROUTE_INPUTS = flow/rgf_top/supply_trim.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -52,8 +54,9 @@ TOP_PLACE_HASH = $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_DETAIL_HASH = $(call content_hash,$(TOP_PLACE_HASH),)
 TOP_CTS_HASH = $(call content_hash,$(TOP_DETAIL_HASH),$(TOP_CTS_INPUTS))
 TOP_GRT_HASH = $(call content_hash,$(TOP_CTS_HASH),$(TOP_GRT_INPUTS))
-TOP_ROUTE_HASH = $(call content_hash,$(TOP_GRT_HASH),)
-TOP_FINISH_HASH = $(call content_hash,$(TOP_ROUTE_HASH),$(TOP_FINISH_INPUTS))
+TOP_ROUTE_HASH = $(call content_hash,$(TOP_GRT_HASH),$(TOP_ROUTE_INPUTS))
+TOP_ECO_HASH = $(call content_hash,$(TOP_ROUTE_HASH),$(TOP_ECO_INPUTS))
+TOP_FINISH_HASH = $(call content_hash,$(TOP_ECO_HASH),$(TOP_FINISH_INPUTS))
 
 TOP_SYNTH_STAMP = $(TOP_STAMPS)/1-synth-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP = $(TOP_STAMPS)/2-floorplan-$(TOP_FLOORPLAN_HASH)
@@ -62,12 +65,13 @@ TOP_DETAIL_STAMP = $(TOP_STAMPS)/4-detail-$(TOP_DETAIL_HASH)
 TOP_CTS_STAMP = $(TOP_STAMPS)/5-cts-$(TOP_CTS_HASH)
 TOP_GRT_STAMP = $(TOP_STAMPS)/6-grt-$(TOP_GRT_HASH)
 TOP_ROUTE_STAMP = $(TOP_STAMPS)/7-route-$(TOP_ROUTE_HASH)
-TOP_FINISH_STAMP = $(TOP_STAMPS)/8-finish-$(TOP_FINISH_HASH)
+TOP_ECO_STAMP = $(TOP_STAMPS)/8-eco-$(TOP_ECO_HASH)
+TOP_FINISH_STAMP = $(TOP_STAMPS)/9-finish-$(TOP_FINISH_HASH)
 
 top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]*' -delete
 
 .PHONY: top-synth top-floorplan top-place top-detail-place top-congestion
-.PHONY: top-cts top-grt top-route top-finish top-picture-routed
+.PHONY: top-cts top-grt top-route top-eco top-finish top-picture-routed
 .PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early
 
 top-synth: $(TOP_SYNTH_STAMP)
@@ -77,6 +81,7 @@ top-detail-place: $(TOP_DETAIL_STAMP)
 top-cts: $(TOP_CTS_STAMP)
 top-grt: $(TOP_GRT_STAMP)
 top-route: $(TOP_ROUTE_STAMP)
+top-eco: $(TOP_ECO_STAMP)
 top-finish: $(TOP_FINISH_STAMP)
 
 $(TOP_SYNTH_STAMP): $(TOP_TILE_VIEW_STAMP)
@@ -113,11 +118,19 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	$(call top_forget_from,7)
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rgf_top/supply_trim.tcl do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
-$(TOP_FINISH_STAMP): $(TOP_ROUTE_STAMP)
+# Timing ECO on the routed database, which rewrites 5_route.odb
+$(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(TOP_FINISH_STAMP): $(TOP_ECO_STAMP)
+	$(call top_forget_from,9)
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	touch $@
