@@ -181,6 +181,23 @@ LVT ``ICGx2``, and clock wires are estimated on M5.
 
 ``pclk`` gets a small tree of its own from the tree builder.
 
+Scan chains
+-----------
+
+The tiles' 96 chains end at the tiles' ``scan_out`` pins and are carried to
+the east edge as they are. The top's own clk flops (7,224 with the table
+registers in the slices) form chains 96 to 110 and the 86 pclk flops chain
+111. ``flow/rgf_top/scan_stitch.tcl`` takes the clk flops clock group by
+clock group, a group being the flops on one gate's output or on the ungated
+trunk, from west to east by the group's center, and cuts the list into
+fifteen chains of equal length (482 flops). The tree balances the flops of a
+group among themselves, while the groups' arrivals spread over about 100 ps
+(700 to 804 ps at SS after the tree), so only the steps between groups need
+hold buffers on ``SI``.
+Chained by location alone, the top had needed 7,151 hold buffers after its
+tree, against 388 now (run record "Top: slices take the table bus, chains by
+clock group").
+
 Power
 -----
 
@@ -204,6 +221,13 @@ leaves a pad of two M6 tracks, not the 25 a full stack under a 1.6 um strap
 would close. The vias from M6 to M7 over the tiles use a cut pitch of 0.34 by
 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's cut
 spacing.
+
+An M8 strap crosses the pin edge of the north tiles, and the grid stacks
+vias from every M5 strap up to it in the 1.1 um between the last cell row
+and those tiles, right under their M5 pins. Detailed routing could not clear
+the spacing there, so ``flow/rgf_top/supply_trim.tcl`` ends those straps
+just above the last rail and removes the stacks before it runs. Each strap
+still meets the mesh at the other M8 straps that it crosses.
 
 The bumps stand on a 25 um array from (10.86, 20.125) um: VSS where column and
 row are both even, VDD where both are odd. That puts 45 VDD and 60 VSS bumps
@@ -230,3 +254,31 @@ Floorplan checks
 ``make check-floorplan-top-fails`` plants four faults in a copy of the placed
 database (tile 3 upright, tile 2 moved 1 um east, one I1 macro unmirrored and
 ``scan_out[0]`` on the west edge) and requires the check to name each of them.
+
+Flow stages
+-----------
+
+The top is built by ``mk/top.mk`` in stages, each stamped with a hash of its
+inputs, so a stage reruns when the content of its scripts changes.
+
+==================== ===========================================================
+target               does
+==================== ===========================================================
+top-synth            synthesis, with the tile as a macro from its views
+top-floorplan        die, macros, pins, scan flops, taps and power grid
+top-place            global placement, chains, port buffers, checks (CI)
+top-detail-place     resizing and detailed placement
+top-cts              trunks, tree, balancing and timing repair
+top-grt              global route with repair
+top-route            supply trim under the north tiles, detailed route, fill
+top-eco              timing ECO on the routed database
+top-finish           final database, netlist, SPEF, report and GDS
+top-picture-routed   ``doc/rgf_top_routed.png``
+==================== ===========================================================
+
+The ECO stage (``flow/rgf_top/eco.tcl``) starts from the routed database
+each time. It extracts the routed wires, repairs slew and capacitance, then
+setup, then hold with a 5 ps margin, legalizes the new cells, removes the
+wires of every net whose pins were added, moved or resized and of every net
+with a marker left by detailed routing, and routes them again before the
+fill cells go back in.
