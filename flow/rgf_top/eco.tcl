@@ -11,8 +11,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Routed parasitics
+# The timer uses extracted wires only once they are read back as SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 
 proc report_slacks {label} {
   puts "ECO $label"
@@ -81,5 +84,7 @@ global_connect
 check_placement
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_slacks after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
