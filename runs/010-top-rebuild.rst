@@ -103,3 +103,33 @@ the SRAM row, and the leaf net of ``u_align.input_clk`` that the worst old
 hold path used had 101 ps of wire delay and a 305 ps slew at global route.
 The repair at global route and the ECO absorb the difference. Routing the
 trunk on M6 and M7 over the SRAM row was not tried.
+
+Detailed route and the first ECO
+--------------------------------
+
+With the supply trim before it, detailed routing of the rebuilt top
+converged::
+
+    [INFO DRT-0199]   Number of violations = 17750.
+    [INFO DRT-0199]   Number of violations = 2440.
+    [INFO DRT-0199]   Number of violations = 1603.
+    [INFO DRT-0199]   Number of violations = 85.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage's first run timed on wire-load models, because OpenROAD's
+timer does not use extracted wires until they are read back as SPEF, and
+was stopped. With the SPEF read back the routed top gave::
+
+    ECO before
+    worst slack max -421.0
+    worst slack min -19.6
+    tns max -1645
+
+Repair of slew (24 buffers in 63 nets) and setup left -24.5 ps at
+``g_tile[14].u_slice.tbl_data[21]``, the bit of the global-route report,
+and hold repair ended at +5.0 ps with 171 buffers. The ECO's reroute of the
+887 touched nets, the finish stage and the top's sign-off run did not
+complete in this session, so the top has no final database, GDS or pending
+list yet. These figures come from the flow's own extraction, not sign-off's.

@@ -16,6 +16,7 @@ run                      stage reached      WNS  TNS     hold WNS overflow DRC a
 006-top-floorplan-checks global placement   --   --      --       --       --  --
 008-tile-signoff         sign-off (PASS)    0    0       +6.3     0        0   2,329
 009-top-clock-route      global route       -223 -9,646  -141     0        --  --
+010-top-rebuild          detailed route     -421 -1,645  -19.6    0        0   --
 ======================== ================== ==== ======= ======== ======== === ==========
 
 Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so

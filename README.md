@@ -15,11 +15,19 @@ the read network and the interfaces.
 The design is **not signed off**. The tile `rgf_tile` is routed to GDS and
 gives **SIGNOFF PASS** (`signoff run signoff/rgf_tile.toml`, run record
 "Tile: clock tree, routing and the first full sign-off", commit `e3a319b`
-and its layout). The top `rgf_top` has its clock tree and a global route with
-no overflow on the routed tile's views (run record "Top: first clock tree and
-global route", commit `3a76775`); its detailed routing, GDS and full sign-off
-run, and with them flat timing and the final-netlist figures, are not done.
-The RTL is not frozen yet.
+and its layout; the tile's RTL has not changed since). The RTL is frozen at
+commit `f9ea8e3` (doc/spec.rst, "RTL freeze"). The top `rgf_top` was rebuilt
+from that RTL with the table bus registered in the slices and its chains
+ordered by clock group (commit `3a1d858`, run record "Top: slices take the
+table bus, chains by clock group"). It routes globally with no overflow and
+in detail with no marker, after a pre-route step that clears supply vias
+from under the north tiles' pins. On the routed database, with extracted
+wires, it reads -421 ps setup (one table-bus bit to tile 14's slice, 1.4 ns
+of slew) and -19.6 ps hold. A scripted timing ECO stage repairs that
+database; its first run brought setup to -24.5 ps at that bit and hold to
++5 ps before its reroute, and it did not finish in this session. The top's
+GDS, its full sign-off run and pending list, flat timing and the own
+figures from its final netlist are therefore still open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,23 +42,23 @@ The RTL is not frozen yet.
 | tile DRC, LVS, antennas | clean | clean | tile sign-off |
 | tile clock | balanced tree behind the root gate | 256-303 ps at SS, skew 48 ps | `make tile-clock-report` |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
-| top clock | balanced to the tiles' registers | tiles 716 ps, top 656-785 ps (placement parasitics) | Top: first clock tree |
-| top global route | no overflow | 0 overflow | Top: first clock tree |
-| top setup and hold at global route | 909 ps; hold at FF | -223 ps (scan outputs in functional mode), hold -141 ps (scan inputs) | Top: first clock tree |
+| mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
 | top aspect, channels | about 1.6:1, at most 12 um | 1.60:1, 11.70 um | Top: first placement |
-| SLVT share | at most 32% | 10.9% (routed tile, top after its tree) | `make cells-share` |
-| gated flops | at least 95% | 99.8% tile, 98.8% top, 99.6% in all | `make cells-share` |
-| idle power ratio | at most 15% | 4.6% (routed tile, top after its tree, no top parasitics) | `make power-ratio` |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 80 x 327, 16 x 325, 15 x 441, 1 x 86 (pclk) | `make scan-shift-tile`, placed top |
-| four-state reset | no control output unknown | none unknown | CI `reset-x` |
+| top global route | no overflow | 0 overflow | Top: slices take the table bus |
+| top detailed route | no marker | 0 markers (7th iteration) | Top: slices take the table bus |
+| top setup and hold, routed (flow's extraction) | 909 ps; hold at FF | -421 ps, hold -19.6 ps before the ECO | Top: slices take the table bus |
 | top static IR drop | 2.2% | not run | |
+| SLVT share | at most 32% | 10.9% (routed tile, top of run 009 after its tree) | `make cells-share` |
+| gated flops | at least 95% | 99.8% tile, 98.8% top (run 009), 99.6% in all | `make cells-share` |
+| idle power ratio | at most 15% | 4.6% (routed tile, top of run 009 after its tree) | `make power-ratio` |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482 and 1 x 476 (clock groups), 1 x 86 (pclk) | `make scan-shift-tile`, top placement log |
+| four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-The shares and the power ratio are not yet taken from the top's final
-netlist, so they are estimates for that level. The top's own logic is 35,857
-cells after its clock tree, 12,484 of them buffers (most of them hold
-buffers on SRAM and scan inputs); the whole design is about 310,000 cells,
-against the plan's estimate of 370,000 (run record "Cell counts and the tile
-count").
+The shares and the power ratio come from the earlier top (run 009), not
+from the rebuilt top's final netlist, so they are estimates for that level.
+The rebuilt top has 33,575 cells of its own after global route; the whole
+design is about 310,000 cells, against the plan's estimate of 370,000 (run
+record "Cell counts and the tile count").
 
 ## Building and testing
 
