@@ -45,7 +45,7 @@ TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
 	flow/rgf_top/post_cts.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl
 TOP_ROUTE_INPUTS = flow/rgf_top/supply_trim.tcl
-TOP_ECO_INPUTS = flow/rgf_top/eco.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -126,6 +126,7 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 # Timing ECO on the routed database, which rewrites 5_route.odb
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

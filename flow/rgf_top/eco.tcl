@@ -10,11 +10,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Routed parasitics
-# The timer uses extracted wires only once they are read back as SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+# Routed parasitics, extracted by eco_extract.tcl
 read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
 
 proc report_slacks {label} {
@@ -83,8 +79,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Slack after the reroute
+# Extraction comes after the database is written, for the reason given in
+# eco_extract.tcl.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 report_slacks after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
