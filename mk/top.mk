@@ -123,11 +123,13 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
-# Timing ECO on the routed database, which rewrites 5_route.odb
+# Timing ECO on the routed database, which rewrites 5_route.odb. Its detailed
+# route passes over the whole die, so it takes twelve threads; nothing else
+# runs beside it in the flow.
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 $(TOP_FINISH_STAMP): $(TOP_ECO_STAMP)

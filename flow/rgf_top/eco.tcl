@@ -37,22 +37,119 @@ remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Long nets left failing
+# The resizer could not rebuffer some table-bus nets (RSZ-0075). Their routes
+# detour through the slice strip, so a buffer sized at the driver still saw
+# about 10 kOhm of wire. Where a failing endpoint's net reaches more than
+# 80 um from its driver, the loads in the far half get a buffer of their own,
+# placed at their centroid.
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+
+set split 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set net [get_nets -of_objects [get_property $path endpoint]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  lassign [pin_location $driver] driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [pin_location $load] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend loads [list $load $x $y $distance]
+    set reach [expr {max($reach, $distance)}]
+  }
+  if {$reach < 80000} continue
+
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance > $reach / 2} {
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set count [llength $far]
+  set location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+  puts "ECO: [get_full_name $net] reaches [expr {$reach / 1000.0}] um, buffer for $count loads at $location"
+  # Without names of our own the command crashed in makeNewInstName
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -load_pins $far -location $location \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  incr split
+}
+if {$split > 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+}
+
 repair_timing -hold -hold_margin 5 -verbose
+
+# Legalize only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Wires of every net whose pins were added, moved or resized
-set touched {}
+# A first run stopped in its third iteration with DRT-1231 on the scan-enable
+# pin of an untouched flop next to a new hold buffer, so the nets of every
+# cell beside a changed one are routed again as well.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
+  lappend changed $inst
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend by_row [expr {[$box yMin] / $row_height}] $inst
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set west [expr {[$box xMin] - 1000}]
+  set east [expr {[$box xMax] + 1000}]
+  foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $by_row $near_row]} continue
+    foreach other [dict get $by_row $near_row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $west || [$other_box xMin] > $east} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+set touched {}
+foreach inst [concat $changed [dict values $neighbours]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
 }
+puts "ECO: [llength $changed] cells changed, [dict size $neighbours] cells beside them"
 # Nets with a marker left by detailed routing
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
@@ -74,7 +171,18 @@ puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # Detailed route of the changed nets, then fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "ECO: detailed route stopped ($message), every signal net is routed again from its guides"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
