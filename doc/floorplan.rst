@@ -277,8 +277,16 @@ top-picture-routed   ``doc/rgf_top_routed.png``
 ==================== ===========================================================
 
 The ECO stage (``flow/rgf_top/eco.tcl``) starts from the routed database
-each time. It extracts the routed wires, repairs slew and capacitance, then
-setup, then hold with a 5 ps margin, legalizes the new cells, removes the
-wires of every net whose pins were added, moved or resized and of every net
-with a marker left by detailed routing, and routes them again before the
-fill cells go back in.
+each time. The routed wires are extracted first, in a session of their own
+(``flow/rgf_top/eco_extract.tcl``), because an extraction in the ECO's own
+session left wires that detailed routing no longer saw as routed. The ECO
+then repairs slew and capacitance, then setup. Where a failing endpoint's net
+still reaches more than 80 um from its driver, the loads in the far half get
+a buffer of their own at their centroid (a few table-bus nets detour through
+the slice strip, and the resizer could not rebuffer them). Hold is repaired
+last, with a 5 ps margin. Only new and resized cells are legalized. The wires
+of every net whose pins were added, moved or resized, of every net of a cell
+beside such a cell, and of every net with a marker left by detailed routing
+are removed and routed again, and then the fill cells go back in. If
+detailed routing stops on a pin without an access point (DRT-1231), every
+signal net is routed again from its guides.
