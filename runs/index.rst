@@ -5,22 +5,24 @@ One row a recorded run. Slacks are at SS for setup and FF for hold, in ps;
 area is the placed cell area with taps. A dash means the stage that gives the
 figure did not run.
 
-======================== ================== ==== ======= ======== ======== === ==========
-run                      stage reached      WNS  TNS     hold WNS overflow DRC area (um2)
-======================== ================== ==== ======= ======== ======== === ==========
-001-tile-place           detailed placement 0    0       -9.7     --       --  2,098
-002-tile-checks          global placement   --   --      --       --       --  --
-003-tile-cts-trial       clock tree (trial) -177 -25,525 0        --       --  2,400
-004-tile-budgets         clock tree (trial) -0.7 -0.7    0        --       --  2,406
-005-top-first-place      global route       -4.3 -4.3    -12.2    0        --  4,248
-006-top-floorplan-checks global placement   --   --      --       --       --  --
-008-tile-signoff         sign-off (PASS)    0    0       +6.3     0        0   2,329
-009-top-clock-route      global route       -223 -9,646  -141     0        --  --
-010-top-rebuild          detailed route     -421 -1,645  -19.6    0        0   --
-======================== ================== ==== ======= ======== ======== === ==========
+======================== ================== ==== ======= ======== ======== ===== ==========
+run                      stage reached      WNS  TNS     hold WNS overflow DRC   area (um2)
+======================== ================== ==== ======= ======== ======== ===== ==========
+001-tile-place           detailed placement 0    0       -9.7     --       --    2,098
+002-tile-checks          global placement   --   --      --       --       --    --
+003-tile-cts-trial       clock tree (trial) -177 -25,525 0        --       --    2,400
+004-tile-budgets         clock tree (trial) -0.7 -0.7    0        --       --    2,406
+005-top-first-place      global route       -4.3 -4.3    -12.2    0        --    4,248
+006-top-floorplan-checks global placement   --   --      --       --       --    --
+008-tile-signoff         sign-off (PASS)    0    0       +6.3     0        0     2,329
+009-top-clock-route      global route       -223 -9,646  -141     0        --    --
+010-top-rebuild          detailed route     -421 -1,645  -19.6    0        0     --
+011-top-eco              sign-off (FAIL)    -136 -722    -5.7     0        1,145 5,272
+======================== ================== ==== ======= ======== ======== ===== ==========
 
 Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so
 they have no figures. The top's area is its own cells, without the tiles and
 SRAMs. Its slack is timed as sign-off does, with ``scan_en`` and
 ``test_mode`` held at 0. Left free, as the flow times them, the ``scan_en``
-tree gives -31.7 ps (run 005).
+tree gives -31.7 ps (run 005). Run 011's DRC figure counts the router's
+markers; sign-off's deck found 3,212 V6 spacing markers in the grid.
