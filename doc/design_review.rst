@@ -121,7 +121,8 @@ power through in simulation and found no fault.
      - Both resets are synchronized on assertion as well as release, and
        every handshake output comes from flops of its own domain.
      - bench runs ``reset_clk``, ``reset_apb`` and ``reset_start``; the
-       clock-domain crossing check of sign-off is not run yet
+       crossings check of the top's sign-off (run record "Top: timing ECO
+       on the routed database")
    * - DR13
      - After ``rst_n`` alone in the middle of an input tile, the packer
        restarts at beat 0 and every later tile is misaligned without an

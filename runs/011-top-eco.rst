@@ -76,9 +76,16 @@ fresh session for the fallback was not tried.
 Results
 -------
 
-Sign-off of the top (``signoff run signoff/rgf_top.toml``) on this database
-gave SIGNOFF FAIL. The figures are sign-off's own, against the flow's
-before the ECO (run 010) and after it:
+The first sign-off run of the top (``signoff run signoff/rgf_top.toml``) on
+this database gave SIGNOFF FAIL. Besides the misses below it failed on the
+configuration and the tile's run: APB address bits 1:0 are not read (the
+registers are words), the interrupt register is named ``u_regs.irq_level``
+in the netlist, and the tile's own run predated the last top RTL change.
+With the bits listed under ``[[allow]]``, the crossing under its netlist
+name and the tile run again (SIGNOFF PASS), the second run gave SIGNOFF
+OPEN, with the five misses in ``signoff/pending``, and recorded the top's
+figures in ``runs/signoff.csv``. The figures are sign-off's own, against the
+flow's before the ECO (run 010) and after it:
 
 =========================================== ============== ==============
 figure                                      before the ECO after the ECO

@@ -13,21 +13,23 @@ the read network and the interfaces.
 ## State
 
 The design is **not signed off**. The tile `rgf_tile` is routed to GDS and
-gives **SIGNOFF PASS** (`signoff run signoff/rgf_tile.toml`, run record
-"Tile: clock tree, routing and the first full sign-off", commit `e3a319b`
-and its layout; the tile's RTL has not changed since). The RTL is frozen at
-commit `f9ea8e3` (doc/spec.rst, "RTL freeze"). The top `rgf_top` was rebuilt
-from that RTL with the table bus registered in the slices and its chains
-ordered by clock group (commit `3a1d858`, run record "Top: slices take the
-table bus, chains by clock group"). It routes globally with no overflow and
-in detail with no marker, after a pre-route step that clears supply vias
-from under the north tiles' pins. On the routed database, with extracted
-wires, it reads -421 ps setup (one table-bus bit to tile 14's slice, 1.4 ns
-of slew) and -19.6 ps hold. A scripted timing ECO stage repairs that
-database; its first run brought setup to -24.5 ps at that bit and hold to
-+5 ps before its reroute, and it did not finish in this session. The top's
-GDS, its full sign-off run and pending list, flat timing and the own
-figures from its final netlist are therefore still open.
+gives **SIGNOFF PASS** (`signoff run signoff/rgf_tile.toml`; layout of
+commit `e3a319b`, run again at commit `be3900e` on the current RTL, run
+record "Tile: clock tree, routing and the first full sign-off"). The RTL is frozen at commit
+`f9ea8e3` (doc/spec.rst, "RTL freeze"). The top `rgf_top` goes through
+every stage to GDS, a timing ECO included, and its full sign-off run gives
+**SIGNOFF OPEN**, with every miss listed in `signoff/pending` (database
+built by the flow of commit `e30dcab`, sign-off at commit `739c2a1`, run
+record "Top: timing ECO on the routed database"): setup
+-136 ps on 11 alignment registers, hold -5.7 ps on one SRAM input, slew on
+101 pins, port-register skew, clock slew on the pclk reset synchronizer,
+IR drop 2.25% against 2.2%, and 3,212 V6 spacing markers in the supply grid.
+The ECO's detailed route stopped twice on a pin without an access point and
+fell back to a full reroute, which ended at 1,145 router markers (sign-off's
+own routing check passed) and lengthened the nets behind most of the timing
+and slew misses. The design is therefore open at the top: the ECO needs its
+fallback route in a session of its own and a second repair round, and the
+grid a cut pitch on its M5 to M8 stacks.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,19 +47,21 @@ figures from its final netlist are therefore still open.
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
 | top aspect, channels | about 1.6:1, at most 12 um | 1.60:1, 11.70 um | Top: first placement |
 | top global route | no overflow | 0 overflow | Top: slices take the table bus |
-| top detailed route | no marker | 0 markers (7th iteration) | Top: slices take the table bus |
-| top setup and hold, routed (flow's extraction) | 909 ps; hold at FF | -421 ps, hold -19.6 ps before the ECO | Top: slices take the table bus |
-| top static IR drop | 2.2% | not run | |
-| SLVT share | at most 32% | 10.9% (routed tile, top of run 009 after its tree) | `make cells-share` |
-| gated flops | at least 95% | 99.8% tile, 98.8% top (run 009), 99.6% in all | `make cells-share` |
-| idle power ratio | at most 15% | 4.6% (routed tile, top of run 009 after its tree) | `make power-ratio` |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482 and 1 x 476 (clock groups), 1 x 86 (pclk) | `make scan-shift-tile`, top placement log |
+| top detailed route | no marker | 1,145 router markers after the ECO's fallback reroute (0 before the ECO); sign-off's routing check passes | Top: timing ECO on the routed database |
+| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | -136.1 ps, 11 endpoints (pending) | top sign-off |
+| top hold at FF, routed | 8 ps uncertainty | -5.7 ps, 1 endpoint (pending) | top sign-off |
+| top slew, capacitance, clock skew | Liberty and sign-off limits | 101 slew and 4 capacitance misses, port skew 75.7 ps, clock slew 154 ps (pending) | top sign-off |
+| top DRC, LVS | clean | 3,212 V6 spacing markers in the grid (pending); LVS clean | top sign-off |
+| top static IR drop | 2.2% | 2.25% on VDD (pending) | top sign-off |
+| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -136.1 ps (TNS -866.7 ps), hold -5.7 ps; shift setup +5.05 ns (pending) | `make flat-timing` |
+| SLVT share | at most 32% | 11.0% | `make cells-share`, final netlists |
+| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, final netlists |
+| idle power ratio | at most 15% | 4.96% (7.45 mW idle, 150.1 mW full load) | `make power-ratio`, final netlists |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, final netlists |
 | four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-The shares and the power ratio come from the earlier top (run 009), not
-from the rebuilt top's final netlist, so they are estimates for that level.
-The rebuilt top has 33,575 cells of its own after global route; the whole
-design is about 310,000 cells, against the plan's estimate of 370,000 (run
+The top has 33,771 cells of its own in its final netlist and the whole
+design 307,979, against the plan's estimate of 370,000 (run
 record "Cell counts and the tile count").
 
 ## Building and testing
