@@ -117,3 +117,20 @@ router's M2 markers were not seen there.
 What was not done: a second ECO round on this database, a fresh-session
 route of the markers, and a rebuild with the grid's cut pitch. Each miss is
 listed in ``signoff/pending``.
+
+Own checks on the final netlists
+--------------------------------
+
+================================ ========================= ====================
+check                            target                    result
+================================ ========================= ====================
+``make scan-shift-top``          at most 600 flops a chain 112 chains, 38,686 flops shifted, pass
+``make cells-share``             SLVT at most 32%          11.0%, pass
+``make cells-share``             gated flops at least 95%  99.6% (top 98.9%), pass
+``make power-ratio``             idle at most 15%          4.96% (7.45 of 150.1 mW), pass
+``make flat-timing``             no negative slack         setup -136.1 ps, hold -5.7 ps, fail
+================================ ========================= ====================
+
+Flat timing reads sign-off's netlists and SPEF with sixteen tile copies and
+finds the same worst paths as the top's sign-off; its setup TNS is
+-866.7 ps against sign-off's -722 ps.
