@@ -153,30 +153,29 @@ Outline
 -------
 
 The outline is sized for 58% utilization in the routed tile, with a width to
-height of 1:2. The area grows three times on the way there. Scan replaces
-each ``DFFHQNx1`` (0.292 um2) by an ``SDFHx1`` (0.365 um2). The taps add a
-little. Repair and the clock tree add 8 to 24% on ASAP7, the more the worse
-the timing at placement, and we take the middle of that range.
+height of 1:2. It comes from the routed tile itself. The first outline
+(47.628 x 95.256 um, from the first synthesis and an assumed 16% of growth)
+routed and signed off with 2,352 um2 of cells and taps, 55.7% of its
+4,223 um2 core (run record "Tile: clock tree, routing and the first full
+sign-off"). At 58% those cells need a core of 2,352 / 0.58 = 4,055 um2.
 
-=========================================== ============
-step                                        area
-=========================================== ============
-synthesis                                   1,944 um2
-scan flops, 1,960 x 0.073 um2 (+7.4%)       2,087 um2
-tap cells                                   2,112 um2
-repair and clock tree, +16% (8 to 24%)      2,450 um2
-core at 58%                                 4,224 um2
-=========================================== ============
+We keep the 1.08 um between core and die on each side. A core of 824 sites
+(44.496 um) by 338 rows (91.26 um) holds 4,061 um2, so the same cells fill
+57.9% of it, and the die is 46.656 x 93.42 um (4,359 um2, 1:2.002). The die
+is exactly 346 rows tall, so a tile lands on the top's row grid in both
+orientations.
 
-With 1.08 um (four rows) between core and die on each side and a die twice
-as tall as it is wide, the die is 47.628 x 95.256 um. The core is 842 sites
-wide and 344 rows tall, 45.468 x 92.880 um or 4,223 um2. Over the whole range
-of growth the routed tile lands between 54% and 62%.
+============================= =============================== ============
+item                          size                            area
+============================= =============================== ============
+routed cells and taps         first outline, sign-off         2,352 um2
+core                          44.496 x 91.26 um               4,061 um2
+die                           46.656 x 93.42 um               4,359 um2
+utilization                   2,352 / 4,061                   57.9%
+============================= =============================== ============
 
-Placement confirmed the outline: the placed tile, with scan flops, taps and
-the placement buffers, holds 2,093 um2, or 49.6% of the core. A trial clock
-tree with hold repair brought it to 2,406 um2 (57.0%), before routing. The floorplan
-check accepts a placed utilization between 58 / 1.24 = 46.8% and 58%.
+The floorplan check accepts a placed utilization between 58 / 1.24 = 46.8%
+and 58%, since repair and the clock tree add up to 24% on ASAP7.
 
 Pins
 ----

@@ -32,8 +32,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-export DIE_AREA = 0 0 47.628 95.256
-export CORE_AREA = 1.08 1.08 46.548 93.96
+export DIE_AREA = 0 0 46.656 93.42
+export CORE_AREA = 1.08 1.08 45.576 92.34
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_replace.tcl
 
