@@ -343,6 +343,51 @@ The sequencer starts a frame tile when ``next_full`` is 1, issuing ``swap``
 one cycle before its first pass-1 read. It does not start pass 2 while
 ``gb_busy`` is 1.
 
+Size and tile count
+-------------------
+
+The first estimate was 22,000 cells a tile and 17,000 for the top's own
+logic, about 370,000 placed cells in all. The measured counts are standard
+cells without taps and fill. The top's own count leaves out the tiles and
+SRAMs, and the whole design counts the tile sixteen times.
+
+======================== ========= ======= ========
+level                    synthesis routed  estimate
+======================== ========= ======= ========
+``rgf_tile``             15,491    17,138  22,000
+``rgf_top``, own cells   25,964    33,771  17,000
+whole design, 16 tiles   273,820   307,979 370,000
+======================== ========= ======= ========
+
+The synthesis counts are those that sign-off read from the synthesized
+netlists of the current RTL. Its runs of run records "Tile: clock tree,
+routing and the first full sign-off" and "Top: timing ECO on the routed
+database" recorded them, the second with the tile run again. The first
+synthesis had given 14,851 and 24,640 (run record "Cell counts and the tile
+count"), before the tile's wake register (DR15) and the table bus through
+the slices (DR16). The routed counts come from the final netlists of the
+same two runs, the top's from ``make cells-share``. They were measured on
+the present outline and will change when it is reduced. From synthesis to
+routing the tile grows by 11% and the top by 30%, mostly in buffers from
+timing repair, the clock trees and hold repair. The scan chains of the
+routed design hold 38,686 flops, 1,961 in each tile and 7,310 in the top.
+
+The tile is smaller than estimated because its products stay in carry-save
+form and its two dividers are radix-4 loops. The top is larger. At its
+first synthesis the network slices and alignment registers already held
+about 3,600 flops, and the register block 1,232 table flops and two 40-word
+read selects. The SRAM inputs and the long wires of the band add buffers.
+The whole design comes to 83% of the estimate.
+
+``TILES`` is set to the count that brings the whole design nearest the
+estimate, within the accepted range of 12 to 16, and the alignment serves
+only 16 and 12 (DR4). Twelve tiles would give about 239,000 cells (twelve
+routed tiles and the top as it is, which slightly overstates the top), so
+``TILES`` stays at its maximum of 16. That also keeps the throughput. At 16
+tiles the workload takes 6,064 cycles a frame tile, within the 6,120 that
+10 frames/s at 64 MP allow. At 12 tiles ``make bench-tiles12`` takes 8,067,
+or about 7.7 frames/s at 1.1 GHz. Nothing was added to reach the estimate.
+
 RTL freeze
 ----------
 
