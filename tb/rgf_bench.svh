@@ -41,6 +41,8 @@
   localparam real MIN_RESET_NS = 40.0;
   localparam real PCLK_NS = 10.0;
   localparam int APB_WAIT_LIMIT = 400;
+  localparam real EDGE_MARGIN_NS = 0.002;
+  localparam longint unsigned NEVER = 64'hFFFF_FFFF_FFFF_FFFF;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -77,6 +79,9 @@
   int source_gap_percent;
   int source_tile_beats;
   longint unsigned source_accepted;
+  bit source_hold_last;
+  longint unsigned source_transfer_cycle;
+  longint unsigned source_taken_cycle;
 
   // Output stream sink
   int sink_ready_percent;
@@ -94,6 +99,8 @@
   bit output_stalled;
   logic [63:0] stalled_data;
   logic stalled_last;
+  bit sink_hold_last;
+  longint unsigned sink_transfer_cycle;
 
   // Reset tracking and quiet periods
   logic [2:0] engine_reset_samples;
@@ -113,6 +120,11 @@
   int apb_access_cycles;
   bit traffic_stop;
   realtime irq_rise_time;
+  event apb_request;
+  event timed_request;
+  longint unsigned apb_request_cycle;
+  bit apb_request_near;
+  realtime clk_rise_time;
 
   // Messages
   task automatic bench_fail(string message);
@@ -225,6 +237,7 @@
   // Clock edge monitor: resets, quiet periods, both streams
   always @(posedge clk) begin
     cycle = cycle + 1;
+    clk_rise_time = $realtime;
     engine_reset_samples = {engine_reset_samples[1:0], rst_n};
 
     if (monitors_on) begin
@@ -261,6 +274,7 @@
       // Input handshakes
       if (s_axis_tvalid && s_axis_tready) begin
         source_accepted++;
+        source_taken_cycle = cycle;
         source_tile_beats = s_axis_tlast ? 0 : source_tile_beats + 1;
         if (source_current[65]) begin
           input_quiet = 1;
@@ -291,9 +305,16 @@
       source_holding = 0;
       source_flush_request = 0;
     end
-    if (!source_holding && source_queue.size() > 0 && random_below(100) >= source_gap_percent) begin
-      source_current = source_queue.pop_front();
-      source_holding = 1;
+    // A held last beat is presented so that it transfers at source_transfer_cycle
+    if (!source_holding && source_queue.size() > 0) begin
+      if (source_hold_last && source_queue.size() == 1) begin
+        source_holding = cycle + 1 >= source_transfer_cycle;
+      end else begin
+        source_holding = random_below(100) >= source_gap_percent;
+      end
+      if (source_holding) begin
+        source_current = source_queue.pop_front();
+      end
     end
     s_axis_tvalid <= source_holding;
     s_axis_tlast <= source_holding & source_current[64];
@@ -304,6 +325,8 @@
     // Sink readiness
     if (sink_stall_until > cycle) begin
       m_axis_tready <= 0;
+    end else if (sink_hold_last && receive_count == OUT_BEATS - 1) begin
+      m_axis_tready <= cycle + 1 >= sink_transfer_cycle;
     end else begin
       m_axis_tready <= random_below(100) < sink_ready_percent;
     end
@@ -420,9 +443,18 @@
     end
     apb_penable <= 1;
 
+    // The request to the engine side rises at the next edge. A clk edge at
+    // the same instant leaves the order of the two open, so such a request
+    // is marked near.
     waits = 0;
     forever begin
       @(posedge pclk);
+      if (waits == 0) begin
+        apb_request_cycle = cycle;
+        apb_request_near = $realtime - clk_rise_time < EDGE_MARGIN_NS
+                           || clk_rise_time + clk_period_ns - $realtime < EDGE_MARGIN_NS;
+        -> apb_request;
+      end
       if (apb_master_follows_reset && !presetn) begin
         aborted = 1;
         apb_psel <= 0;
@@ -468,6 +500,10 @@
 
     apb_access(0, address, 0, value, error, aborted);
     check(!aborted && !error, $sformatf("read of %03h completed with PSLVERR", address));
+  endtask
+
+  task automatic check_access_cycles(int expected, string what);
+    check(apb_access_cycles == expected, $sformatf("%s took %0d pclk cycles, expected %0d", what, apb_access_cycles, expected));
   endtask
 
   task automatic read_refused(logic [11:0] address);
@@ -582,6 +618,61 @@
     start_job(1);
     finish_job();
     write_register(ADDR_INT_STATUS, 32'h3);
+  endtask
+
+  // An access whose request is not near a clk edge, with the edge at which
+  // its access cycle begins (the third clk edge after the request rises)
+  task automatic timed_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output longint unsigned access_edge, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    bit placed;
+
+    placed = 0;
+    while (!placed) begin
+      fork
+        apb_access(write, address, wdata, rdata, error, aborted);
+        begin
+          @(apb_request);
+          placed = !apb_request_near;
+          access_edge = apb_request_cycle + 3;
+          if (placed) begin
+            -> timed_request;
+          end
+        end
+      join
+      check(!aborted, $sformatf("timed access to %03h aborted", address));
+      if (!placed) begin
+        wait_pclk(8);
+      end
+    end
+  endtask
+
+  // One case whose last output beat is held, then taken `lead` edges before
+  // the access cycle of one access begins
+  task automatic end_job_against(int image, bit write, logic [11:0] address, logic [31:0] wdata, int lead,
+                                 output logic [31:0] rdata, output bit error);
+    longint unsigned access_edge;
+
+    load_table(table_of(image));
+    queue_tile(image, 1);
+    expect_tile(image, 1);
+    sink_transfer_cycle = NEVER;
+    sink_hold_last = 1;
+    start_job(1);
+    while (!(receive_count == OUT_BEATS - 1 && m_axis_tvalid)) begin
+      @(negedge clk);
+    end
+    fork
+      timed_access(write, address, wdata, access_edge, rdata, error);
+      begin
+        @(timed_request);
+        sink_transfer_cycle = apb_request_cycle + 3 - longint'(lead);
+      end
+    join
+    wait_outputs();
+    sink_hold_last = 0;
+    check(tlast_cycles.size() == 1 && tlast_cycles[0] + longint'(lead) == access_edge,
+          $sformatf("%s: the last beat was not taken %0d edges before the access cycle", image_name(image), lead));
   endtask
 
   // The stream source shares the system reset, so it drops its beats when both resets fall
@@ -706,11 +797,54 @@
     check(irq === 0, "irq is 1 with nothing pending");
   endtask
 
-  // Each single-tile case with its own table
+  // Each single-tile case with its own table. Each job ends against one
+  // access, whose access cycle begins at the edge at which the job's last
+  // beat is taken (lead 0) or at the edge after it (lead 1).
   task automatic test_cases();
-    for (int image = 0; image < CASES; image++) begin
-      run_case(image);
-    end
+    logic [31:0] rdata;
+    bit error;
+
+    // STATUS read
+    end_job_against(0, 0, ADDR_STATUS, 0, 0, rdata, error);
+    check(!error && rdata == 32'h0000_0001,
+          $sformatf("STATUS read at the last beat's edge returned %08h, expected BUSY 1 and no tile sent", rdata));
+    finish_job();
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    end_job_against(1, 0, ADDR_STATUS, 0, 1, rdata, error);
+    check(!error && rdata == 32'h0001_0000,
+          $sformatf("STATUS read one edge after the last beat returned %08h, expected BUSY 0 and one tile sent", rdata));
+    finish_job();
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    // START and JOB_TILES
+    end_job_against(2, 1, ADDR_CTRL, 32'h1, 0, rdata, error);
+    check(error, "a START at the last beat's edge completed without PSLVERR");
+    finish_job();
+    check_register(ADDR_STATUS, {16'd1, 16'd0});
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    end_job_against(3, 1, ADDR_JOB_TILES, 32'h7, 0, rdata, error);
+    check(error, "a JOB_TILES write at the last beat's edge completed without PSLVERR");
+    finish_job();
+    check_register(ADDR_JOB_TILES, 32'h1);
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    end_job_against(4, 1, ADDR_JOB_TILES, 32'h7, 1, rdata, error);
+    check(!error, "a JOB_TILES write one edge after the last beat completed with PSLVERR");
+    finish_job();
+    check_register(ADDR_JOB_TILES, 32'h7);
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    // Write-1-to-clear of DONE
+    end_job_against(5, 1, ADDR_INT_STATUS, 32'h1, 0, rdata, error);
+    check(!error, "a write to INT_STATUS completed with PSLVERR");
+    finish_job(32'h1);
+    write_register(ADDR_INT_STATUS, 32'h3);
+
+    end_job_against(6, 1, ADDR_INT_STATUS, 32'h1, 1, rdata, error);
+    check(!error, "a write to INT_STATUS completed with PSLVERR");
+    finish_job(32'h0);
   endtask
 
   // Random input gaps and output back-pressure, with one long stall
@@ -723,6 +857,10 @@
       queue_tile(WORKLOAD + (i + seed) % 4, i == 2);
       expect_tile(WORKLOAD + (i + seed) % 4, i == 2);
     end
+    source_transfer_cycle = NEVER;
+    source_hold_last = 1;
+    sink_transfer_cycle = NEVER;
+    sink_hold_last = 1;
     start_job(3);
 
     // Hold the output off long enough that the next tile's pass 2 must wait for GB
@@ -730,7 +868,23 @@
       wait_clk(1);
     end
     sink_stall_until = cycle + 4000;
+
+    // The last beat of input tile 2 one edge before the last beat of output
+    // tile 0, so that both tiles are counted in the same cycle
+    while (!(source_queue.size() == 1 && !source_holding && receive_count == OUT_BEATS - 1 && m_axis_tvalid)) begin
+      @(negedge clk);
+    end
+    source_transfer_cycle = cycle + 2;
+    sink_transfer_cycle = cycle + 3;
+    while (tiles_received == 0 || source_queue.size() > 0 || source_holding) begin
+      @(negedge clk);
+    end
+    source_hold_last = 0;
+    sink_hold_last = 0;
+    check(tlast_cycles.size() == 1 && tlast_cycles[0] == source_taken_cycle + 1,
+          "the last input beat of the job was not taken one edge before the first output tile's last beat");
     finish_job();
+    check_register(ADDR_STATUS, {16'd3, 16'd0});
   endtask
 
   // TLAST early, late and missing, each setting FRAMING
@@ -747,6 +901,33 @@
     end
   endtask
 
+  // A one-beat tile with TLAST taken `lag` edges after the access cycle of a
+  // write-1-to-clear of FRAMING begins
+  task automatic clear_against_framing(int lag, bit expected);
+    longint unsigned access_edge;
+    logic [31:0] rdata;
+    bit error;
+
+    source_transfer_cycle = NEVER;
+    source_hold_last = 1;
+    queue_input(WORKLOAD + 3, 1, 1, 0);
+    fork
+      timed_access(1, ADDR_INT_STATUS, 32'h2, access_edge, rdata, error);
+      begin
+        @(timed_request);
+        source_transfer_cycle = apb_request_cycle + 3 + longint'(lag);
+      end
+    join
+    wait_input_sent();
+    source_hold_last = 0;
+    check(source_taken_cycle == access_edge + longint'(lag),
+          $sformatf("the TLAST beat was not taken %0d edges after the clear's access cycle began", lag));
+    wait_clk(20);
+    read_register(ADDR_INT_STATUS, rdata);
+    check(rdata[1] == expected, $sformatf("INT_STATUS.FRAMING is %0d after a TLAST error %0d edges after its clear",
+                                          rdata[1], lag));
+  endtask
+
   task automatic test_tlast();
     load_table(WORKLOAD);
     write_register(ADDR_INT_ENABLE, 2);
@@ -754,6 +935,13 @@
       expect_tile(WORKLOAD + i, i == 3);
     end
     start_job(4);
+
+    // FRAMING raised in the cycle before, in and after the clear's access cycle
+    clear_against_framing(-1, 0);
+    clear_against_framing(0, 1);
+    clear_against_framing(1, 1);
+    write_register(ADDR_INT_STATUS, 32'h2);
+    check_irq_within(0, 5, "after FRAMING was cleared");
 
     queue_input(WORKLOAD + 3, 700, 1, 0);
     wait_input_sent();
@@ -784,8 +972,7 @@
     // This whole tile is discarded, since its TLAST ends the search for the missing one
     queue_tile(WORKLOAD + 3);
     wait_input_sent();
-    wait_clk(20);
-    write_register(ADDR_INT_STATUS, 32'h2);
+    expect_framing(0, "the beats discarded after a missing TLAST");
 
     queue_tile(WORKLOAD + 3, 1);
     wait_input_sent();
@@ -890,12 +1077,15 @@
     start_job(1);
     check_register(ADDR_STATUS, 32'h1);
     write_refused(ADDR_CTRL, 32'h1);
+    check_access_cycles(6, "a START refused while busy");
     write_refused(ADDR_CTRL, 32'h0);
     check_register(ADDR_CTRL, 0);
     check_register(ADDR_INFO, INFO_VALUE);
     write_refused(ADDR_JOB_TILES, 32'h5);
+    check_access_cycles(6, "a JOB_TILES write refused while busy");
     check_register(ADDR_JOB_TILES, 32'h1);
     write_refused(table_address(3), ~table_words[0][3]);
+    check_access_cycles(6, "a table write refused while busy");
     write_refused(table_address(39), ~table_words[0][39]);
     write_refused(table_address(21), ~table_words[0][21]);
     check_register(table_address(3), table_words[0][3]);
@@ -946,6 +1136,7 @@
       begin
         #(5.0);
         write_refused(ADDR_JOB_TILES, 32'h7);
+        check_access_cycles(2, "a write refused during rst_n");
       end
     join
     wait_pclk(8);
@@ -956,6 +1147,7 @@
     #(6.1);
     pulse_reset(1, 0, MIN_RESET_NS);
     write_refused(ADDR_INT_ENABLE, 32'h3);
+    check_access_cycles(2, "a write refused in the first pclk cycle after rst_n");
     wait_pclk(8);
     check_reset_values(1);
 
@@ -971,6 +1163,7 @@
       begin
         #(1.0);
         read_refused(ADDR_INFO);
+        check_access_cycles(2, "a read refused during rst_n");
       end
     join
     wait_pclk(1);
@@ -1202,6 +1395,20 @@
                write_cycles, outcomes);
     end
 
+    // START in the first pclk cycle after each reset alone. JOB_TILES is 0,
+    // so a START that took effect would set DONE.
+    for (int variant = 0; variant < 2; variant++) begin
+      write_register(ADDR_JOB_TILES, 0);
+      write_register(ADDR_INT_STATUS, 32'h3);
+      @(posedge pclk);
+      #(3.1);
+      pulse_reset(variant == 0, variant == 1, MIN_RESET_NS);
+      write_refused(ADDR_CTRL, 32'h1);
+      wait_pclk(8);
+      read_register(ADDR_INT_STATUS, rdata);
+      check(rdata == 0, $sformatf("a START in the first pclk cycle after %s took effect", variant == 0 ? "rst_n" : "presetn"));
+    end
+
     // The engine still runs a tile after all of this
     write_register(ADDR_INT_STATUS, 32'h3);
     load_table(WORKLOAD);
@@ -1383,6 +1590,9 @@
     source_gap_percent = 0;
     source_tile_beats = 0;
     source_accepted = 0;
+    source_hold_last = 0;
+    source_transfer_cycle = 0;
+    source_taken_cycle = 0;
     sink_ready_percent = 100;
     sink_stall_until = 0;
     receive_count = 0;
@@ -1393,6 +1603,8 @@
     output_stalled = 0;
     stalled_data = '0;
     stalled_last = 0;
+    sink_hold_last = 0;
+    sink_transfer_cycle = 0;
     engine_reset_samples = 3'b000;
     apb_reset_samples = 3'b000;
     engine_reset_taken = 1;
@@ -1408,6 +1620,9 @@
     traffic_stop = 0;
     irq_rise_time = 0;
     presetn_fall_time = 0;
+    apb_request_cycle = 0;
+    apb_request_near = 0;
+    clk_rise_time = 0;
 
     // Pins at power-up
     clk = 0;
