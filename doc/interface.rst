@@ -120,33 +120,146 @@ mapped register, the pass tables included, are accepted at any time.
 Requests that meet
 ------------------
 
-The outcome is fixed wherever two requests can reach one register or buffer in
-the same cycle:
+Two requests meet when they reach one register, buffer or port in the same
+clk cycle, or when their order decides what is seen. On the engine side each
+APB access is carried out in one clk cycle, its access cycle, which begins at
+the third clk edge after the request rises. A read returns the values of that
+cycle, and a write takes effect at the edge that ends it. A request that rises
+within the setup window of a clk edge may be taken one edge later, so a
+testbench that aims at one cycle keeps the request away from clk edges.
+
+The events that an access can meet are timed from the stream ports:
+
+* BUSY falls, STATUS counts the last tile and DONE is set, all at the first
+  clk edge after the job's last output beat transfers.
+* FRAMING is set at the first clk edge after the input beat with the TLAST
+  error transfers.
+* An input tile is counted toward JOB_TILES at the second clk edge after its
+  last beat transfers, one edge later than an output tile.
+
+An access whose access cycle begins at the edge where the job's last output
+beat transfers thus meets the end of the job. The table gives every meeting
+with its outcome and the bench run or assertion that checks it. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 45 25
 
-   * - requests
+   * - case
      - outcome
-   * - APB write to CTRL, JOB_TILES or PASS_TABLE while BUSY
-     - PSLVERR and no effect. The running job is not disturbed.
-   * - START while BUSY
-     - PSLVERR and no effect. The job keeps its length and its counts.
-   * - INT_STATUS write-1-to-clear and a new DONE or FRAMING event in the
-       same clk cycle
-     - The new event wins, so the bit stays set and no event is lost.
+     - check
+   * - Write to CTRL, JOB_TILES or PASS_TABLE while BUSY is 1
+     - PSLVERR after a full access, and no effect. A refused START leaves the
+       running job its length and its counts.
+     - ``registers``
+   * - START or a write to JOB_TILES or PASS_TABLE whose access cycle begins
+       at the edge where the job's last output beat transfers
+     - Refused as above, because BUSY is still 1 in that cycle. A write whose
+       access cycle begins one edge later is accepted.
+     - ``cases`` (START and JOB_TILES at that edge, JOB_TILES one edge later)
+   * - STATUS read whose access cycle begins at that edge
+     - BUSY 1 and the count before the last tile. One edge later, BUSY 0 and
+       the full count.
+     - ``cases``
+   * - INT_STATUS write-1-to-clear in the cycle that sets the same bit (DONE
+       or FRAMING)
+     - The new event wins, so the bit stays set and no event is lost. A clear
+       in the cycle after the event clears it.
+     - ``cases`` (DONE in and after the cycle), ``tlast`` (FRAMING one cycle
+       before, in and after it)
    * - INT_ENABLE write while an event is pending
      - Accepted, and ``irq`` follows within 3 pclk cycles.
+     - ``registers``
+   * - Last input tile of a job counted in the same cycle as an output tile
+       (the input beat one edge before the output beat)
+     - Both are counted. The job takes exactly JOB_TILES input tiles and ends
+       with its last output tile.
+     - ``backpressure`` (both seeds)
+   * - START in the first pclk cycle after ``rst_n`` or ``presetn`` rises
+     - PSLVERR and no effect, so no job starts.
+     - ``reset_start`` (START after each reset alone); ``reset_clk``,
+       ``reset_apb`` and ``reset_random`` for other registers
+   * - START whose request is still up when the engine side leaves reset
+     - Never carried out, because the engine side takes only a request that
+       rises after its reset has ended.
+     - ``reset_start`` (each reset in each pclk cycle of a START write)
+   * - Access while ``rst_n`` is low and ``pclk`` runs
+     - PSLVERR and no effect, answered by the bridge in 2 cycles (see "APB
+       accesses"). **Miss:** when the setup phase comes within about two pclk
+       cycles of the fall of ``rst_n``, the bridge has not yet seen the reset
+       and takes 3 cycles.
+     - ``reset_clk`` fails on the cycle count of a write 5 ns and a read 1 ns
+       into the reset
+   * - Access while ``presetn`` is low
+     - PREADY and ``irq`` are 0 from the second pclk edge after the fall. The
+       access waits and then completes with PSLVERR and no effect.
+     - ``reset_apb``
+   * - Access in flight when ``rst_n`` falls
+     - Order free: OKAY or PSLVERR. It is never carried out after the reset,
+       and the reset clears what it wrote.
+     - ``reset_clk``, ``reset_start``
+   * - Access in flight when ``presetn`` falls
+     - Order free: it may or may not take effect, whatever its response.
+     - ``reset_start``
+   * - Stream beat at the first or second clk edge after ``rst_n`` falls
+     - It transfers normally. No beat transfers from the third edge on.
+     - monitors in every run; ``reset_clk``, ``reset_random``
    * - APB table write and a table load into the tiles
      - They cannot meet, because table writes are refused while BUSY and the
        tables are loaded into the tiles only during a job.
-   * - output packer and pass 4 on GB
+     - ``registers``
+   * - Table word loaded into one copy of a tile's table while rows of the
+       other copy are in the tile
+     - Order free. Each row uses the copy that its pass tag picks. A copy is
+       refilled only after its last row has left the tap-weight stage, and a
+       pass starts only with its table loaded.
+     - table-write assertions in ``rgf_tile``, ``start_after_load`` in
+       ``rgf_sequencer``; ``workload``
+   * - Rows of pass 4 of one frame tile and pass 1 of the next in the tiles
+       at once
+     - Each row and result keeps its pass tag, and results are written in
+       order to their own buffer.
+     - ``pass_in_step`` in ``rgf_writer``; ``workload``
+   * - Input packer filling next I while the passes read current I
+     - They cannot meet, because they are different buffers that swap only
+       when next I is full. ``s_axis_tready`` stays 0 from the last beat of a
+       tile until the engine takes it.
+     - ``single_access`` in ``rgf_buffers``; ``workload`` (one TREADY rise
+       per tile)
+   * - Output packer and pass 4 on GB
      - The packer starts after the last pass-4 write of its frame tile, and
        pass 2 of the next frame tile does not start until the packer has
        issued its last GB read.
+     - ``single_access``; ``workload``, ``backpressure`` (output held off for
+       4,000 cycles)
+   * - A pass that reads a guidance buffer and the previous pass's writes to it
+     - The pass starts only after the last write.
+     - ``single_access``; every bit-exact run
+   * - Tile wake and a row or table word
+     - They cannot meet, because the wake rises three cycles before the first
+       table word reaches the tiles and falls only when every tile is empty.
+     - ``strobe_while_asleep`` and ``asleep_with_work`` in ``rgf_tile``
+   * - TLAST before beat 1,444
+     - The partial tile is discarded, FRAMING is set, and the next beat is
+       beat 0.
+     - ``tlast`` (TLAST on beats 1, 700 and 1,443)
+   * - Beat 1,444 without TLAST, or a late TLAST
+     - The tile is kept and FRAMING is set once. Beats up to and including
+       the next TLAST are taken and discarded without setting FRAMING again,
+       also after the job has taken all its tiles.
+     - ``tlast``
+   * - ``rst_n`` alone in the middle of an input tile
+     - The rest of the tile ends early, so it is discarded with FRAMING. A
+       reset between two tiles sets no FRAMING.
+     - ``reset_clk``
+   * - Output TLAST
+     - On beat 900 of every output tile. After ``rst_n`` alone in the middle
+       of an output tile, the next TLAST comes more than 900 beats after the
+       previous one.
+     - every run; ``reset_clk``
 
-The pass tables therefore stay fixed for a whole job. The tile keeps two copies
+The pass tables stay fixed for a whole job, since writes to them are refused while BUSY. The tile keeps two copies
 of the table and picks one per window row by the pass tag, as the
 specification describes in "Pass table layout". The sequencer fills the idle
 copy during the previous pass, so a job may use four different tables with no
