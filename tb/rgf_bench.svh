@@ -113,6 +113,8 @@
   bit irq_reset_reported;
   bit pready_reset_reported;
   realtime presetn_fall_time;
+  realtime engine_fall_time;
+  realtime engine_reset_time;
 
   // APB master
   bit apb_master_follows_reset;
@@ -125,6 +127,8 @@
   longint unsigned apb_request_cycle;
   bit apb_request_near;
   realtime clk_rise_time;
+  realtime apb_setup_time;
+  bit [4:2] refusal_lengths_seen;
 
   // Messages
   task automatic bench_fail(string message);
@@ -238,6 +242,11 @@
   always @(posedge clk) begin
     cycle = cycle + 1;
     clk_rise_time = $realtime;
+
+    // The engine side's reset takes hold at the third clk edge after rst_n falls
+    if (engine_reset_samples == 3'b100 && !rst_n) begin
+      engine_reset_time = $realtime;
+    end
     engine_reset_samples = {engine_reset_samples[1:0], rst_n};
 
     if (monitors_on) begin
@@ -428,6 +437,7 @@
       aborted = 1;
       return;
     end
+    apb_setup_time = $realtime;
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
@@ -504,6 +514,27 @@
 
   task automatic check_access_cycles(int expected, string what);
     check(apb_access_cycles == expected, $sformatf("%s took %0d pclk cycles, expected %0d", what, apb_access_cycles, expected));
+  endtask
+
+  // The bridge sees the engine side's reset through a two-flop synchronizer.
+  // It takes on an access set up at the last pclk edge before that reset and
+  // refuses it 2 cycles late, or 1 cycle late if set up at the first edge after.
+  task automatic check_refusal_cycles(string what);
+    real after_ns;
+    int expected;
+
+    after_ns = apb_setup_time - engine_reset_time;
+    check(apb_setup_time > engine_fall_time && engine_reset_time > engine_fall_time,
+          $sformatf("%s was set up before rst_n fell or before the engine side took the reset", what));
+    check(after_ns > EDGE_MARGIN_NS || after_ns < -EDGE_MARGIN_NS,
+          $sformatf("%s was set up at the clk edge at which the reset takes hold, so its length is open", what));
+    check(after_ns - PCLK_NS > EDGE_MARGIN_NS || after_ns - PCLK_NS < -EDGE_MARGIN_NS,
+          $sformatf("%s was set up one pclk cycle after the reset took hold, so its length is open", what));
+    expected = after_ns > PCLK_NS ? 2 : after_ns > 0.0 ? 3 : 4;
+    refusal_lengths_seen[expected] = 1;
+    check(apb_access_cycles == expected,
+          $sformatf("%s, set up %0.3f ns after the engine side took the reset, took %0d pclk cycles, expected %0d",
+                    what, after_ns, apb_access_cycles, expected));
   endtask
 
   task automatic read_refused(logic [11:0] address);
@@ -679,6 +710,7 @@
   task automatic pulse_reset(bit engine, bit apb, real length_ns);
     if (engine) begin
       rst_n = 0;
+      engine_fall_time = $realtime;
     end
     if (apb) begin
       presetn = 0;
@@ -1116,6 +1148,31 @@
     check_register(ADDR_INT_STATUS, 0);
   endtask
 
+  // An access refused while rst_n is low, whose setup phase begins at the
+  // given pclk edge after rst_n falls fall_ns after a pclk edge
+  task automatic refuse_after_fall(real fall_ns, int setup_edge, bit write);
+    string what;
+
+    what = $sformatf("set up at pclk edge %0d after rst_n fell %0.1f ns into a pclk cycle", setup_edge, fall_ns);
+    what = {write ? "a write " : "a read ", what};
+    @(posedge pclk);
+    #(fall_ns);
+    fork
+      pulse_reset(1, 0, MIN_RESET_NS);
+      begin
+        wait_pclk(setup_edge - 1);
+        if (write) begin
+          write_refused(ADDR_JOB_TILES, 32'h7);
+        end else begin
+          read_refused(ADDR_INFO);
+        end
+        check_refusal_cycles(what);
+      end
+    join
+    wait_pclk(8);
+    check_register(ADDR_JOB_TILES, 0);
+  endtask
+
   // rst_n alone: while idle, then in mid-traffic on both streams
   task automatic test_reset_clk();
     logic [31:0] rdata;
@@ -1136,7 +1193,7 @@
       begin
         #(5.0);
         write_refused(ADDR_JOB_TILES, 32'h7);
-        check_access_cycles(2, "a write refused during rst_n");
+        check_refusal_cycles("a write refused during rst_n");
       end
     join
     wait_pclk(8);
@@ -1147,7 +1204,7 @@
     #(6.1);
     pulse_reset(1, 0, MIN_RESET_NS);
     write_refused(ADDR_INT_ENABLE, 32'h3);
-    check_access_cycles(2, "a write refused in the first pclk cycle after rst_n");
+    check_refusal_cycles("a write refused in the first pclk cycle after rst_n");
     wait_pclk(8);
     check_reset_values(1);
 
@@ -1163,7 +1220,7 @@
       begin
         #(1.0);
         read_refused(ADDR_INFO);
-        check_access_cycles(2, "a read refused during rst_n");
+        check_refusal_cycles("a read refused during rst_n");
       end
     join
     wait_pclk(1);
@@ -1172,6 +1229,17 @@
           $sformatf("INFO read set up at the second pclk edge after rst_n rose: %s, %08h",
                     aborted ? "aborted" : error ? "PSLVERR" : "OKAY", rdata));
     wait_pclk(8);
+
+    // Refusals set up at the second pclk edge after a fall early in a pclk
+    // cycle, and at the first three after a fall 1 ns before a pclk edge. The
+    // first edge after the late fall comes before the engine side's reset.
+    refuse_after_fall(3.3, 2, 1);
+    refuse_after_fall(9.0, 1, 1);
+    refuse_after_fall(9.0, 2, 0);
+    refuse_after_fall(9.0, 3, 1);
+    check(refusal_lengths_seen == 3'b111,
+          $sformatf("refusals during rst_n took only some of 2, 3 and 4 cycles (%03b)", refusal_lengths_seen));
+    check_reset_values(1);
 
     // A job of three tiles, cut while tile 0 leaves and tile 2 arrives
     load_table(WORKLOAD);
@@ -1620,6 +1688,10 @@
     traffic_stop = 0;
     irq_rise_time = 0;
     presetn_fall_time = 0;
+    engine_fall_time = 0;
+    engine_reset_time = 0;
+    apb_setup_time = 0;
+    refusal_lengths_seen = 0;
     apb_request_cycle = 0;
     apb_request_near = 0;
     clk_rise_time = 0;
