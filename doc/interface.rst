@@ -69,8 +69,8 @@ numbers of pclk cycles, counting the setup phase:
      - cycles
    * - any access, read or write, single or back to back
      - 6
-   * - access refused by the bridge around a reset (see "Resets")
-     - 2
+   * - access refused by the bridge around a reset
+     - 2 to 4
 
 The request to the engine side rises one pclk edge after the setup phase.
 Back to back, the bridge also waits for the previous acknowledge to fall, which
@@ -78,6 +78,39 @@ takes the same time, so back-to-back accesses are no slower. A refusal for an
 unmapped address or a busy engine comes from the register block, so it takes
 the full 6 cycles.
 Bits 1:0 of ``apb_paddr`` are ignored.
+
+The bridge itself refuses every access while it sees the engine side in reset
+or not yet alive after it, as given in "Resets". The engine side goes into
+reset at the third clk edge after ``rst_n`` falls. The bridge sees this only
+through a two-flop synchronizer on pclk, so it takes on an access set up
+before the reset has come through and refuses it one or two cycles later.
+Counting the setup phase, such a refusal takes these numbers of pclk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10
+
+   * - setup phase begins at
+     - cycles
+   * - the second pclk edge after the engine side goes into reset, or any
+       later one, including those after ``rst_n`` rises
+     - 2
+   * - the first pclk edge after the engine side goes into reset
+     - 3
+   * - the last pclk edge before the engine side goes into reset, if that edge
+       comes after ``rst_n`` falls
+     - 4
+
+The engine side thus goes into reset two to three clk cycles after ``rst_n``
+falls, depending on the phase of clk. When ``rst_n`` falls more than three clk
+cycles (2.73 ns) before a pclk edge, an access whose setup phase begins at that
+edge takes 3 cycles, and one that begins at any later edge takes 2. When
+``rst_n`` falls less than two clk cycles (1.82 ns) before a pclk edge, accesses
+whose setup phase begins at that edge and at the next take 4 and 3 cycles, and
+later ones take 2. In between, the phase of clk decides which of the two
+applies. An access refused in 3 or 4 cycles still has no effect, because its
+request rises, if at all, only while the engine side is in reset and falls
+again before the engine side leaves it.
 
 Registers
 ---------
@@ -185,12 +218,12 @@ are named by their ``+test`` argument.
        rises after its reset has ended.
      - ``reset_start`` (each reset in each pclk cycle of a START write)
    * - Access while ``rst_n`` is low and ``pclk`` runs
-     - PSLVERR and no effect, answered by the bridge in 2 cycles (see "APB
-       accesses"). **Miss:** when the setup phase comes within about two pclk
-       cycles of the fall of ``rst_n``, the bridge has not yet seen the reset
-       and takes 3 cycles.
-     - ``reset_clk`` fails on the cycle count of a write 5 ns and a read 1 ns
-       into the reset
+     - PSLVERR and no effect, answered by the bridge in 2 to 4 cycles by the
+       rule in "APB accesses". This row first gave 2 cycles throughout and
+       was corrected after ``reset_clk`` failed on it.
+     - ``reset_clk`` passes (setup phases at the first and second pclk edge
+       after falls early in a pclk cycle, and at the first three after a fall
+       just before a pclk edge)
    * - Access while ``presetn`` is low
      - PREADY and ``irq`` are 0 from the second pclk edge after the fall. The
        access waits and then completes with PSLVERR and no effect.
@@ -363,10 +396,12 @@ APB accesses around a reset
   at the first pclk edge after either reset pin rises, completes with
   PSLVERR and has no effect. An access that starts 8 or more pclk cycles
   after both resets have risen completes normally. Between these, either
-  outcome is allowed. At the nominal clocks an access whose setup phase is
-  sampled at the second pclk edge after ``rst_n`` rises already completes
-  normally. An access that is in flight when ``rst_n`` falls
-  completes with OKAY or PSLVERR. It is never carried out after the reset
+  outcome is allowed. An access whose setup phase begins at the second pclk
+  edge after ``rst_n`` rises already completes normally when the third clk
+  edge after the rise comes before the first pclk edge after it. At the
+  nominal clocks that holds whenever ``rst_n`` rises more than three clk
+  cycles (2.73 ns) before a pclk edge. An access that is in flight when
+  ``rst_n`` falls completes with OKAY or PSLVERR. It is never carried out after the reset
   ends, and if the engine side carried it out before the reset, the reset
   clears what it wrote.
 
