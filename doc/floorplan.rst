@@ -18,30 +18,34 @@ on M4 along one edge.
 Outline
 -------
 
-The tile is 47.628 x 95.256 um. Eight columns with seven channels of at most
-12 um need at most 8 x 47.628 + 7 x 12 = 465.0 um. We take 463.32 um (8,580
-sites) and round the column pitch down to the M5 track pitch of 0.048 um, so
-that every tile's M5 pins sit on the top's tracks. That gives a pitch of
-59.328 um and channels of 11.70 um. The east column ends 0.40 um short of the
-core edge.
+The tile is 46.656 x 93.42 um (see "Filter tile: constraints and physical
+design"). Eight columns with seven channels of at most 12 um need at most
+8 x 46.656 + 7 x 12 = 457.25 um. We take 457.164 um (8,466 sites) and round
+the column pitch down to the M5 track pitch of 0.048 um, so that every tile's
+M5 pins sit on the top's tracks. That gives a pitch of 58.608 um and channels
+of 11.95 um. The east column ends 0.25 um short of the core edge.
 
 The band must hold an SRAM upright (84 um) and a strip of cells above and
-below it for the network slices, about 8 um each. Two tile rows and a band of
-about 100 um give 290.5 um, which we round to 1,073 rows (289.71 um) of core.
-The band is then 99.20 um tall. The die adds one row below and above the core,
-because a rail cut in half by the die edge loses its vias and would leave the
-bottom rows of the channels unpowered.
+below it for the network slices, about 8 um each, so at least 99.2 um. Its
+height also sets where the two rows of tile pin edges fall against the M8
+mesh, whose straps of either net repeat every 5 um, and no strap may cover
+the 1.2 um of band in front of a pin edge (see "Power"). We take 1,062
+rows (286.74 um) of core, a band of 99.90 um, at which both edges stand
+0.45 um clear of the straps; 1,060 rows would leave 0.18 um. The die adds one
+row below and above the core, because a rail cut in half by the die edge
+loses its vias and would leave the bottom rows of the channels unpowered.
+The die then takes 131,334 um2 of the 131,500 um2 that the tiles at 58% allow.
 
 =============== ============================ ==================
 item            size                         from
 =============== ============================ ==================
-die             463.32 x 290.25 um (1.60:1)  ``DIE_AREA``
-core            463.32 x 289.71 um           ``CORE_AREA``
-tile column     59.328 um pitch              ``macros.tcl``
-tile channel    11.70 um                     pitch minus tile
-band            99.20 um                     core minus two tiles
-south strip     7.63 um                      band below the SRAMs
-north strip     7.57 um                      band above the SRAMs
+die             457.164 x 287.28 um (1.59:1) ``DIE_AREA``
+core            457.164 x 286.74 um          ``CORE_AREA``
+tile column     58.608 um pitch              ``macros.tcl``
+tile channel    11.95 um                     pitch minus tile
+band            99.90 um                     core minus two tiles
+south strip     7.95 um                      band below the SRAMs
+north strip     7.95 um                      band above the SRAMs
 =============== ============================ ==================
 
 Tiles
@@ -65,19 +69,19 @@ guidance buffers 2 and 3. In each pair the even buffer's macro is mirrored
 two macros, where the buffer select, the address registers and the SRAMs'
 hold buffers go. From west to east:
 
-========== ================ ===========================================
-x (um)     what             contents
-========== ================ ===========================================
-0-83.3     west end         input packer, registers, APB bridge
-83.3-128.8 pair I0          buffer 0 lane 0 (MY), buffer 1 lane 0
-128.8-174  pair I1          lane 1
-174-219.7  pair I2          lane 2
-219.7-243  central gap      alignment
-243.7-289  pair G0          buffer 2 lane 0 (MY), buffer 3 lane 0
-289-334.5  pair G1          lane 1
-334.5-380  pair G2          lane 2
-380-463.3  east end         output packer, result writer
-========== ================ ===========================================
+=========== ============ ===========================================
+x (um)      what         contents
+=========== ============ ===========================================
+0-80.3      west end     input packer, registers, APB bridge
+80.3-125.7  pair I0      buffer 0 lane 0 (MY), buffer 1 lane 0
+125.7-171.1 pair I1      lane 1
+171.1-216.6 pair I2      lane 2
+216.6-240.6 central gap  alignment
+240.6-286.0 pair G0      buffer 2 lane 0 (MY), buffer 3 lane 0
+286.0-331.5 pair G1      lane 1
+331.5-376.9 pair G2      lane 2
+376.9-457.2 east end     output packer, result writer
+=========== ============ ===========================================
 
 Each macro has 268 signal pins at 0.288 um on M4. The SRAM's inputs need about
 five hold buffers each, so a pair channel takes some 1,400 buffers next to its
@@ -179,7 +183,17 @@ leaf group of ungated flops that came out more than 20 ps early against the
 tiles' registers, and moves the register trunk as a whole. Every gate is an
 LVT ``ICGx2``, and clock wires are estimated on M5.
 
-``pclk`` gets a small tree of its own from the tree builder.
+``pclk`` has a trunk of its own in the same script. Most of its registers
+sit with the APB bridge in the band's west end, far from the pin. Left to
+the tree builder, one net of nine of them spanned 174 um and broke the clock
+slew limit at TT (154 ps against 60 ps, run record "Top: timing ECO on the
+routed database"). A buffer at the pin drives ``pclk_root`` in the alignment
+gap, and from there the trunk runs from pair channel to pair channel at the
+band's middle, with a last stop in the middle of the west end. Each 40 um
+square that holds sinks of the ``pclk`` net gets a tap beside its sink
+nearest to the square's centroid, fed from the last trunk stop before it.
+The tree builder then builds below the taps and below the APB bridge's clock
+gates.
 
 Scan chains
 -----------
@@ -210,7 +224,7 @@ all: over the SRAM row it is the only horizontal signal layer.
 layer          width (um) pitch                           connects
 ============== ========== =============================== ========================
 M1, M2         0.018      rails, 0.54 um                  cells
-M5             0.12       5.4 um, VDD and VSS 0.19 apart  rails, SRAM M4 pins
+M5             0.12       2.7 um, VDD and VSS 0.19 apart  rails, SRAM M4 pins
 M7 (tiles)     0.544      10.8 um over each tile          tile M6 pins, M8
 M8             1.6        10 um, VDD and VSS 5 apart      M5, M7, M9
 M9             1.6        10 um, VDD and VSS 5 apart      bumps
@@ -222,15 +236,25 @@ would close. The vias from M6 to M7 over the tiles use a cut pitch of 0.34 by
 0.08 um and those from M8 to M9 one of 0.114 um, to keep the kit's cut
 spacing.
 
-An M8 strap crosses the pin edge of the north tiles, and the grid stacks
-vias from every M5 strap up to it in the 1.1 um between the last cell row
-and those tiles, right under their M5 pins. Detailed routing could not clear
-the spacing there, so ``flow/rgf_top/supply_trim.tcl`` ends those straps
-just above the last rail and removes the stacks before it runs. Each strap
-still meets the mesh at the other M8 straps that it crosses.
+The M5 straps stand at 2.7 um, half the tiles' pitch, because they exist only
+in the band and the channels and feed the densest logic of the top. At
+5.4 um the drop map of the first sign-off run peaked in the pair channels at
+the SRAM row's middle (16 mV at (147.1, 145.8) against 5 to 8 mV elsewhere
+in the band), and most of it lay in the single-cut stacks from the rails to
+M5 and the two-row stacks up to M8, not in the mesh.
 
-The bumps stand on a 25 um array from (10.86, 20.125) um: VSS where column and
-row are both even, VDD where both are odd. That puts 45 VDD and 60 VSS bumps
+The M8 offset is computed in ``pdn.tcl`` from the placed tiles, so that no
+M8 strap covers the 1.2 um of band in front of either row of tile pin edges.
+On the first outline a strap crossed the north tiles' edge and the grid
+stacked vias from every M5 strap up to it, right under the tiles' M5 pins,
+where detailed routing could not clear the spacing (run record "Top: slices
+take the table bus, chains by clock group"). With the offset the straps stand
+0.45 um clear of both edges. The cuts of the M5 to M8 stacks are 80 nm apart,
+since the deck wants 45 nm between V6 cuts and the technology file allows
+34 nm.
+
+The bumps stand on a 25 um array from (10.86, 18.64) um: VSS where column and
+row are both even, VDD where both are odd. That puts 45 VDD and 54 VSS bumps
 each on an M9 strap of its own net. Sign-off feeds the grid at three points
 along that strap under each 16 um pad. ``flow/rgf_top/bump_sources.py``
 prints them as the ``[power]`` table of the top's sign-off configuration.
@@ -269,8 +293,8 @@ top-floorplan        die, macros, pins, scan flops, taps and power grid
 top-place            global placement, chains, port buffers, checks (CI)
 top-detail-place     resizing and detailed placement
 top-cts              trunks, tree, balancing and timing repair
-top-grt              global route with repair
-top-route            supply trim under the north tiles, detailed route, fill
+top-grt              global route with repair, and a second repair round
+top-route            detailed route and fill
 top-eco              timing ECO on the routed database
 top-finish           final database, netlist, SPEF, report and GDS
 top-picture-routed   ``doc/rgf_top_routed.png``
@@ -287,6 +311,22 @@ the slice strip, and the resizer could not rebuffer them). Hold is repaired
 last, with a 5 ps margin. Only new and resized cells are legalized. The wires
 of every net whose pins were added, moved or resized, of every net of a cell
 beside such a cell, and of every net with a marker left by detailed routing
-are removed and routed again, and then the fill cells go back in. If
-detailed routing stops on a pin without an access point (DRT-1231), every
-signal net is routed again from its guides.
+are removed and routed again, and then the fill cells go back in. New and moved cells keep one free site on either side, so that the pins
+of the cells beside them stay reachable. Detailed routing of the ECO runs
+in ``flow/rgf_top/eco_route.tcl``, in a session of its own for each attempt,
+from the repaired database. If an attempt stops on a pin without an access
+point (DRT-1231), the make rule adds that pin to a list, and the next attempt
+also routes again the nets of every cell within 1 um of each listed pin. The
+fourth attempt routes every signal net again from its guides. The router
+did not recover from that stop inside one session: a full reroute there had
+stuck at 1,145 markers.
+
+The global-route stage repairs timing and then routes the changed nets once
+more, and that last route can take a far longer way than the repair had
+timed, as the table-bus bit of run record "Top: slices take the table bus,
+chains by clock group" did. ``flow/rgf_top/post_global_route.tcl`` therefore
+times the final guides, repairs again and routes the changed nets again.
+Both repairs after the tree and the second round at global route keep 20 ps
+of setup in hand (``SETUP_SLACK_MARGIN``), because on that run's databases
+a tenth of the endpoints within 100 ps of failing read 17 ps or more worse
+after detailed routing than at global route.

@@ -43,9 +43,9 @@ TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 
 TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
 	flow/rgf_top/post_cts.tcl flow/common/clock_gates.tcl
-TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl
-TOP_ROUTE_INPUTS = flow/rgf_top/supply_trim.tcl
-TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl
+TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl
+TOP_ROUTE_INPUTS =
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
@@ -72,7 +72,7 @@ top_forget_from = mkdir -p $(TOP_STAMPS) && find $(TOP_STAMPS) -name '[$(1)-9]*'
 
 .PHONY: top-synth top-floorplan top-place top-detail-place top-congestion
 .PHONY: top-cts top-grt top-route top-eco top-finish top-picture-routed
-.PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early
+.PHONY: check-floorplan-top check-floorplan-top-fails top-cells top-picture top-early top-picture-clock
 
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
@@ -118,18 +118,31 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	$(call top_forget_from,7)
-	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rgf_top/supply_trim.tcl do-5_2_route
+	$(TOP_ORFS) do-5_2_route
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
 # Timing ECO on the routed database, which rewrites 5_route.odb. Its detailed
 # route passes over the whole die, so it takes twelve threads; nothing else
-# runs beside it in the flow.
+# runs beside it in the flow. A route attempt that stops on a pin without an
+# access point (DRT-1231) adds that pin to the list that the next attempt
+# clears around; the fourth attempt routes every signal net again.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/rgf_top/$(TOP_VARIANT)
+TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
+
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_UNREACHABLE)
+	for attempt in 1 2 3 4; do \
+	  if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f3 \
+	    >> $(TOP_UNREACHABLE) || exit 1; \
+	  [ $$attempt -lt 4 ] || exit 1; \
+	done
 	touch $@
 
 $(TOP_FINISH_STAMP): $(TOP_ECO_STAMP)
@@ -175,6 +188,12 @@ top-picture: $(TOP_DETAIL_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture PICTURE=$(CURDIR)/doc/rgf_top_placed.png \
 	  PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_WIDTH=240
+
+# The placed top's clock tree, with buffers and gates highlighted
+top-picture-clock: $(TOP_CTS_STAMP)
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_clock_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_clock PICTURE=$(CURDIR)/doc/rgf_top_clock.png \
+	  PICTURE_ODB=$(TOP_RESULTS)/4_cts.odb PICTURE_WIDTH=1200
 
 top-picture-routed: $(TOP_FINISH_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \

@@ -4,10 +4,10 @@
 # both even, VDD those whose column and row are both odd, so each rail is on a 50 um
 # grid and every bump lies on an M9 strap of its own net. A 16 um pad is modelled by
 # three points along that strap, at its center and 6 um to either side.
-DIE_WIDTH = 463.32
-DIE_HEIGHT = 290.25
+DIE_WIDTH = 457.164
+DIE_HEIGHT = 287.28
 ORIGIN_X = 10.86
-ORIGIN_Y = 20.125
+ORIGIN_Y = 18.64
 PITCH = 25.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 

@@ -161,6 +161,99 @@ foreach iterm $sinks {
 puts "Clock trunk: [llength $column_xs] tile taps, [llength $tap_xs] register taps,\
   [llength $sinks] sinks moved"
 
+# pclk trunk
+# pclk enters beside clk at the south middle, while most of its registers sit in the
+# band's west end with the APB bridge. Left to the tree builder, one net of nine of them
+# spanned 174 um and broke the clock slew limit. The trunk climbs to the alignment gap
+# and runs west (or east) from pair channel to pair channel. Every 40 um square that
+# holds pclk sinks gets a tap beside its sink nearest to the square's centroid, fed from
+# the last trunk stop before it.
+set pclk_port [$block findBTerm pclk]
+set pclk_net [$pclk_port getNet]
+set pclk_sinks [$pclk_net getITerms]
+foreach iterm $pclk_sinks {
+  $iterm disconnect
+}
+lassign [pin_center [lindex [$pclk_port getBPins] 0]] pclk_x pclk_y
+set pclk_entry_net [add_clock_buffer pclk_entry $pclk_x [expr {$pclk_y + 2 * $row_height}] $pclk_net]
+set pclk_root_net [add_clock_buffer pclk_root $pclk_x $band_middle $pclk_entry_net]
+
+set square [expr {40 * $units}]
+set groups {}
+foreach iterm $pclk_sinks {
+  lassign [pin_center $iterm] x y
+  dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+}
+
+set west_end [lindex $::sram_spans 0 0]
+set east_end [lindex $::sram_spans end 1]
+set west_stops {}
+set east_stops {}
+foreach x $pair_channels {
+  if {$x < $pclk_x} {
+    lappend west_stops $x
+  } else {
+    lappend east_stops $x
+  }
+}
+set west_stops [lsort -integer -decreasing $west_stops]
+set east_stops [lsort -integer $east_stops]
+lappend west_stops [expr {$west_end / 2}]
+lappend east_stops [expr {($east_end + [[$block getDieArea] xMax]) / 2}]
+set stop_nets [dict create]
+
+# Net of the last trunk stop on the way from the root to x
+proc pclk_stop_net {x} {
+  upvar 1 west_stops west_stops east_stops east_stops stop_nets stop_nets
+  upvar 1 pclk_x pclk_x band_middle band_middle pclk_root_net pclk_root_net
+  if {$x < $pclk_x} {
+    set stops $west_stops
+    set side west
+  } else {
+    set stops $east_stops
+    set side east
+  }
+  set net $pclk_root_net
+  foreach stop $stops {
+    if {($side eq "west" && $stop < $x) || ($side eq "east" && $stop > $x)} break
+    if {![dict exists $stop_nets $stop]} {
+      dict set stop_nets $stop [add_clock_buffer pclk_trunk_[dict size $stop_nets] $stop $band_middle $net]
+    }
+    set net [dict get $stop_nets $stop]
+  }
+  return $net
+}
+
+set pclk_taps 0
+dict for {key members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [pin_center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center_x [expr {$sum_x / [llength $members]}]
+  set center_y [expr {$sum_y / [llength $members]}]
+  set best [lindex $members 0]
+  set best_distance 1e12
+  foreach iterm $members {
+    lassign [pin_center $iterm] x y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  lassign [pin_center $best] tap_x tap_y
+  set tap_net [add_clock_buffer pclk_tap_$pclk_taps $tap_x $tap_y [pclk_stop_net $center_x]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  incr pclk_taps
+}
+puts "pclk trunk: [dict size $stop_nets] stops, $pclk_taps taps, [llength $pclk_sinks] sinks moved"
+
 # Tree builder
 # It builds below every trunk tap and clock gate, and balances the whole
 # tree at once, the tiles counted with the insertion delay in their timing

@@ -48,8 +48,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 909
 # Derived from the tile outline in the floorplan document. The core stops one row short of
 # the south and north die edges, because a rail cut in half by the die edge loses its vias
 # and leaves the channel rows unpowered.
-export DIE_AREA = 0 0 463.32 290.25
-export CORE_AREA = 0 0.27 463.32 289.98
+export DIE_AREA = 0 0 457.164 287.28
+export CORE_AREA = 0 0.27 457.164 287.01
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

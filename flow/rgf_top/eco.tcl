@@ -101,7 +101,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# One free site beside every new or moved cell keeps the pins of its neighbours reachable.
+# The first ECO runs stopped with DRT-1231 on the scan-enable pins of untouched flops
+# that a hold buffer had been placed against.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -170,30 +175,5 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Detailed route of the changed nets, then fill and supplies
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  puts "ECO: detailed route stopped ($message), every signal net is routed again from its guides"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route {*}$route_args
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# Slack after the reroute
-# Extraction comes after the database is written, for the reason given in
-# eco_extract.tcl.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-report_slacks after
+# Detailed routing runs in eco_route.tcl, in a session of its own for each attempt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
