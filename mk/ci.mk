@@ -6,10 +6,10 @@ SIGNOFF_OUT = build/signoff
 
 # Lock, design description, bench and mutants of both levels
 function-top:
-	signoff run signoff/rgf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function-top
+	signoff run signoff/rgf_top.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function-top
 
 function-tile:
-	signoff run signoff/rgf_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function-tile
+	signoff run signoff/rgf_tile.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function-tile
 
 CI_TARGETS += model-test function-top function-tile
 

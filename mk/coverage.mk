@@ -3,9 +3,9 @@
 .PHONY: coverage-top coverage-tile
 
 coverage-top:
-	signoff run signoff/rgf_top.toml --only coverage --out $(SIGNOFF_OUT)/coverage-top
+	signoff run signoff/rgf_top.toml -j 4 --only coverage --out $(SIGNOFF_OUT)/coverage-top
 
 coverage-tile:
-	signoff run signoff/rgf_tile.toml --only coverage --out $(SIGNOFF_OUT)/coverage-tile
+	signoff run signoff/rgf_tile.toml -j 4 --only coverage --out $(SIGNOFF_OUT)/coverage-tile
 
 CI_TARGETS += coverage-top coverage-tile

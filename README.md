@@ -73,7 +73,7 @@ with OpenROAD-flow-scripts.
 
 The test command, which CI runs through `.ci/run`:
 
-    make ci
+    make -j3 --output-sync=target ci
 
 It runs the model's self-checks, the testbench, coverage and mutants at both
 levels through `signoff`, the TILES = 12 test, the four-state reset
