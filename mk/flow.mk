@@ -11,7 +11,7 @@ TILE_CONFIG = flow/rgf_tile/config.mk
 # overrides. DFFHQx4 joins the list because it has no scan twin.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
 	FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=6 DONT_USE_CELLS='$(TILE_DONT_USE)'
 
