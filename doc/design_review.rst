@@ -6,8 +6,15 @@ it, working concrete cases through it. Each row gives the failing case, its
 severity, what was changed and the test or run that covers it. Rows DR12 and
 DR13 come from a second reading of the plan, DR14 from a simulation of the
 first RTL, DR15 from a trial clock tree and DR16 from flat timing after the
-top's first tree. The change of DR15 touches the tile's ports and has not had
-a reading of its own yet. The change of DR16 had one, which worked the table
+top's first tree. The change of DR15 touches the tile's ports and had a
+reading of its own by a reader who had no part in it, who worked the wake
+around idle, configuration writes as it falls, each reset in each cycle of
+its rise and fall, test mode and idle power through in simulation. It found
+no functional fault, a sentence of the specification that described only the
+wake's fall at the end of a job (corrected), and no bench run that checked
+the wake falls again (the wake bench, ``make bench-wake``, which fails on
+sequencers whose wake drops early, rises late or never falls). The change of
+DR16 had one, which worked the table
 loads after idle, the last word before the first row of a pass, refills, the
 pass 4 to pass 1 boundary, a reset in each cycle of a load, scan and idle
 power through in simulation and found no fault.
@@ -148,10 +155,11 @@ power through in simulation and found no fault.
      - serious
      - A new tile input ``win_wake``, registered on the free clock, alone
        enables the root gate. The sequencer raises it on leaving idle and
-       lowers it once the job is written. No port drives a gate enable.
-     - tile sign-off (setup +27 ps at SS); assertions in ``rgf_tile`` on a
+       lowers it whenever it is idle with every started pass written. No port
+       drives a gate enable.
+     - tile sign-off (setup +25 ps at SS); assertions in ``rgf_tile`` on a
        strobe while asleep and on work left when the wake falls, seen to
-       fire on a sequencer that drops it early
+       fire on a sequencer that drops it early; ``make bench-wake`` (CI)
    * - DR16
      - The sequencer's ``tbl_we`` register drove the table registers of all
        sixteen tiles in one cycle, from the band's west end to tile 15 at

@@ -251,8 +251,11 @@ at a fixed latency after its row 4, the same for every tile.
 The tile's root clock gate is enabled only by ``win_wake``, registered once
 inside the tile. The sequencer raises it in the cycle in which it leaves
 idle, three cycles before the first table word reaches the tiles, and lowers
-it once the last pass of the job has been written, when every tile is
-empty. A row or table word while the registered wake is low, or pipeline
+it whenever it is idle and every pass it started has been written, when
+every tile is empty. That happens at the end of a job, and also between two
+frame tiles of one job when the next tile's last input beat comes 26 or more
+cycles after pass 4 goes idle; the wake then rises again when the sequencer
+leaves idle. A row or table word while the registered wake is low, or pipeline
 state left when it falls, is an error that assertions in the tile report.
 The gate's enable thus comes from a register of the free clock and not from
 a port, because the gate is clocked near the top of the tile's tree.
