@@ -11,14 +11,12 @@ APB3 at ``pclk`` (10 ns), with a level interrupt. Everything that is seen at
 the ports and registers is given in "Rolling-guidance detail filter:
 interface".
 
-The block is not signed off yet. The tile gives SIGNOFF PASS and the top
-SIGNOFF OPEN, with the misses listed under "Open items" below. Every layout
-so far was built on the outline given in the next section, which is larger
-than the specification's outline goals, and both levels are to be rebuilt
-on a smaller one. A figure given with a run record was measured on a layout of
-the present outline and will be measured again after that rebuild. Figures
-taken from the constraints, the RTL or the bench do not depend on the
-outline.
+The block is not signed off yet. Both levels are built on the outlines that
+the specification's goals allow (see "Outline"). The tile gives SIGNOFF
+PASS there (run record "Tile: the 58% outline"). The top's figures and
+misses are those of run record "Top: the 58% outline", with every miss in
+``signoff/pending``. A figure given with an earlier run record was measured
+on the first, larger outline and is marked so where it still stands.
 
 Outline
 -------
@@ -26,25 +24,24 @@ Outline
 The outline is set by ``DIE_AREA`` and ``CORE_AREA`` in the flow settings of
 each level. The chip places only ``rgf_top``, which holds the tiles.
 
-======== ============================ ================== =========== ==========================
-level    die                          core               die area    specification's goal
-======== ============================ ================== =========== ==========================
-rgf_top  463.32 x 290.25 um (1.60:1)  463.32 x 289.71 um 134,479 um2 131,500 um2 (458 x 287 um)
-rgf_tile 47.628 x 95.256 um (1:2)     45.468 x 92.880 um 4,537 um2   4,370 um2 (46.7 x 93.4 um)
-======== ============================ ================== =========== ==========================
+======== ============================ =================== =========== ==========================
+level    die                          core                die area    specification's goal
+======== ============================ =================== =========== ==========================
+rgf_top  457.164 x 287.28 um (1.59:1) 457.164 x 286.74 um 131,334 um2 131,500 um2 (458 x 287 um)
+rgf_tile 46.656 x 93.42 um (1:2)      44.496 x 91.26 um   4,359 um2   4,370 um2 (46.7 x 93.4 um)
+======== ============================ =================== =========== ==========================
 
-The goals are upper limits, and the present outline is 2.3% over the top's
-and 3.8% over the tile's. The top's core stops one row (0.27 um) short of
+Both outlines meet the goals. The top's core stops one row (0.27 um) short of
 its south and north edges and runs to its west and east edges. The tile
 keeps 1.08 um between core and die on every side. Every size in this
 section follows from these settings and changes with them.
 
-Inside the top, the tiles stand in eight columns on a 59.328 um pitch with
-11.70 um channels. Even tiles are in the south row in R0 and odd tiles in
+Inside the top, the tiles stand in eight columns on a 58.608 um pitch with
+11.95 um channels. Even tiles are in the south row in R0 and odd tiles in
 the north row, mirrored about the x axis, so that every tile's pin edge
-faces the band. The band between the rows is 99.20 um tall (y = 95.53 to
-194.72 um), with the SRAMs in one row at its middle, from x = 83.34 to
-379.98 um. "Top: floorplan, clocking and power" derives these sizes.
+faces the band. The band between the rows is 99.90 um tall (y = 93.69 to
+193.59 um), with the SRAMs in one row at its middle, from x = 80.26 to
+376.90 um. "Top: floorplan, clocking and power" derives these sizes.
 
 The LEF abstract of the top is written with every layer that it uses
 blocked over the whole outline, so the chip routes nothing across the
@@ -61,11 +58,11 @@ tracks between neighbours. The spans follow the outline.
 ========================================== ====== ======================== =====
 pins                                       edge   span                     layer
 ========================================== ====== ======================== =====
-``s_axis_*``, ``apb_*``, ``irq`` (149)     south  x = 2.00 to 81.34        M7
-``m_axis_*`` (67)                          south  x = 381.98 to 461.32     M7
-``clk``, ``rst_n``, ``pclk``, ``presetn``  south  x = 226.61 to 236.31     M7
-``scan_in``, ``scan_en``, ``test_mode``    west   y = 97.53 to 192.72      M4
-``scan_out``                               east   y = 97.53 to 192.72      M4
+``s_axis_*``, ``apb_*``, ``irq`` (149)     south  x = 3.02 to 78.03        M7
+``m_axis_*`` (67)                          south  x = 379.09 to 403.15     M7
+``clk``, ``rst_n``, ``pclk``, ``presetn``  south  x = 223.70 to 233.42     M7
+``scan_in``, ``scan_en``, ``test_mode``    west   y = 95.77 to 191.58      M4
+``scan_out``                               east   y = 109.98 to 161.05     M4
 ========================================== ====== ======================== =====
 
 The south pins face the ISP. Their wires run straight north on M7 over the
@@ -85,8 +82,8 @@ drop is judged with the supply fed at these bumps:
 ===== ======================== ========================= ======= =====
 rail  bump centre x (um)       bump centre y (um)        pitch   bumps
 ===== ======================== ========================= ======= =====
-VDD   35.86 + 50i, i = 0 to 8  45.125 + 50j, j = 0 to 4  50 um   45
-VSS   10.86 + 50i, i = 0 to 9  20.125 + 50j, j = 0 to 5  50 um   60
+VDD   35.86 + 50i, i = 0 to 8  43.64 + 50j, j = 0 to 4   50 um   45
+VSS   10.86 + 50i, i = 0 to 8  18.64 + 50j, j = 0 to 5   50 um   54
 ===== ======================== ========================= ======= =====
 
 Together they form a 25 um array in which VSS takes the positions whose
@@ -94,8 +91,7 @@ column and row are both even and VDD those whose column and row are both
 odd. Each bump lands on an M9 strap of its own net, and sign-off feeds it at
 three points along that strap, at the centre and 6 um to either side, for a
 16 um pad. The chip's bump map must give each rail at least this density at
-these places, or the drop below no longer holds. The positions follow the
-outline, so they move with the rebuild.
+these places, or the drop below no longer holds.
 
 The specification allows 3% static drop on each rail, shared out as 2.2% to
 the top and 0.8% to the tile, with every SRAM taken at 3 mW:
@@ -433,9 +429,6 @@ record "Top: timing ECO on the routed database":
 
 Other points are open as well:
 
-- The outline is over the specification's goals (see "Outline"). The
-  tile's SIGNOFF PASS was given before the goals were set, and the top's
-  sign-off has not judged them yet.
 - After the ECO the router of the flow counts 1,145 markers, 888 of them on
   M2, while sign-off's routing check passes. Sign-off's DRC judged 282 of
   the top's 1,410 windows and did not see them. In the tile it judged 36 of
@@ -444,5 +437,4 @@ Other points are open as well:
 - The insertion delay of the routed top has not been recorded, and the
   ``pclk`` tree has no recorded figures.
 - ``make handoff`` has not run (see "Hand-off views").
-- The tile's ``win_wake`` input (design review DR15) has not had a review
-  reading of its own.
+

@@ -26,7 +26,10 @@ signoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
 	echo "signoff steps passed: $(SIGNOFF_STEPS)"
 
 # Hand-off views of both levels
+# The kit has one set of extraction rules, so one SPEF serves every corner. The
+# SRAM has a single view, which serves as its typical one.
 HANDOFF = build/handoff
+HANDOFF_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 handoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
 	mkdir -p $(HANDOFF)/rgf_tile $(HANDOFF)/rgf_top
@@ -38,6 +41,7 @@ handoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
 	for corner in slow fast typical; do \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 	    RUN_LOG_NAME_STEM=handoff_views_$$corner VIEW_CORNER=$$corner \
+	    VIEW_TYPICAL_MACROS="$(HANDOFF_SRAM_LIB) $(TILE_RESULTS)/rgf_tile_typical.lib" \
 	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    VIEW_DIR=$(CURDIR)/$(HANDOFF)/rgf_top || exit 1; \
 	done

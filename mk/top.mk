@@ -199,6 +199,9 @@ top-picture-routed: $(TOP_FINISH_STAMP)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
 	  RUN_LOG_NAME_STEM=picture_routed PICTURE=$(CURDIR)/doc/rgf_top_routed.png \
 	  PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_WIDTH=320
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/save_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_routed_large PICTURE=$(CURDIR)/doc/rgf_top_routed_large.png \
+	  PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_WIDTH=1200
 
 top-early: $(TOP_PLACE_STAMP)
 	signoff run signoff/rgf_top.toml --early $(TOP_RESULTS)/3_3_place_gp.odb

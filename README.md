@@ -8,28 +8,25 @@ ASAP7 at 1.1 GHz (909 ps) as two levels: the filter tile `rgf_tile`, placed
 sixteen times, and the top `rgf_top` with twelve 256x128 SRAMs, the sequencer,
 the read network and the interfaces.
 
-![routed tile](doc/rgf_tile_routed.png)
+![routed top](doc/rgf_top_routed.png)
 
 ## State
 
-The design is **not signed off**. The tile `rgf_tile` is routed to GDS and
-gives **SIGNOFF PASS** (`signoff run signoff/rgf_tile.toml`; layout of
-commit `e3a319b`, run again at commit `be3900e` on the current RTL, run
-record "Tile: clock tree, routing and the first full sign-off"). The RTL is frozen at commit
-`f9ea8e3` (doc/spec.rst, "RTL freeze"). The top `rgf_top` goes through
-every stage to GDS, a timing ECO included, and its full sign-off run gives
-**SIGNOFF OPEN**, with every miss listed in `signoff/pending` (database
-built by the flow of commit `e30dcab`, sign-off at commit `739c2a1`, run
-record "Top: timing ECO on the routed database"): setup
--136 ps on 11 alignment registers, hold -5.7 ps on one SRAM input, slew on
-101 pins, port-register skew, clock slew on the pclk reset synchronizer,
-IR drop 2.25% against 2.2%, and 3,212 V6 spacing markers in the supply grid.
-The ECO's detailed route stopped twice on a pin without an access point and
-fell back to a full reroute, which ended at 1,145 router markers (sign-off's
-own routing check passed) and lengthened the nets behind most of the timing
-and slew misses. The design is therefore open at the top: the ECO needs its
-fallback route in a session of its own and a second repair round, and the
-grid a cut pitch on its M5 to M8 stacks.
+The design is **not signed off**. Both levels are built on the outlines that
+the specification's goals allow. The tile `rgf_tile` (46.656 x 93.42 um) is
+routed to GDS and gives **SIGNOFF PASS** (layout and sign-off at commit
+`8f55a8f`, run record "Tile: the 58% outline"). The RTL is frozen at commit
+`f9ea8e3`. The top `rgf_top` (457.164 x 287.28 um) goes through every stage
+to GDS, its timing ECO included, with the flow of commit `0e608bd`; its
+sign-off run gives **SIGNOFF FAIL** only because two pending rows (IR and
+DRC, now passing) and the recorded figures of the first outline no longer
+matched, and the rows are updated (run record "Top: the 58% outline"). The
+misses left, each in `signoff/pending`: setup -25.8 ps on 24 endpoints, hold
+-14.2 ps on `m_axis_tready`, slew on 76 pins (the alignment's clock branch
+nets among them), port-register skew 59 ps and clock slew 103 ps at TT; the
+top's scan-shift check fails its flop count, not yet diagnosed, and flat
+timing has not run on these netlists. The figures of the table below that
+name run 011 or earlier come from the first outline.
 
 | target | specification | measured | run |
 |---|---|---|---|
