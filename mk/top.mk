@@ -32,23 +32,26 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Stage inputs
 # As for the tile, a stage's stamp is named by a hash of its inputs and of the
-# stage before. The tile's views are inputs of the top's synthesis.
+# stage before. The tile's views enter the top's synthesis by the name of their
+# stamp, which is a hash of everything they are built from. Hashed by content,
+# they were read before a fresh build had written them, and the top's stamps
+# changed name once the views existed.
 TOP_RTL = $(filter-out rtl/rgf_tile%.sv,$(wildcard rtl/*.sv))
-TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/rgf_top/rgf_top.sdc $(sort $(TOP_RTL)) \
-	$(addprefix $(TOP_TILE_VIEWS)/,rgf_tile.lef rgf_tile_slow.lib rgf_tile_fast.lib)
+TOP_SYNTH_INPUTS = $(TOP_CONFIG) flow/rgf_top/rgf_top.sdc $(sort $(TOP_RTL))
 TOP_FLOORPLAN_INPUTS = flow/rgf_top/macros.tcl flow/rgf_top/pdn.tcl \
 	flow/common/scan_replace.tcl
 TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 	flow/rgf_top/scan_stitch.tcl flow/common/check_placed.tcl
 
 TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
-	flow/rgf_top/post_cts.tcl flow/common/clock_gates.tcl
+	flow/rgf_top/post_cts.tcl flow/rgf_top/scan_reorder.tcl \
+	flow/rgf_top/clock_split.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
-TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE),$(TOP_SYNTH_INPUTS))
+TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))
 TOP_FLOORPLAN_HASH = $(call content_hash,$(TOP_SYNTH_HASH),$(TOP_FLOORPLAN_INPUTS))
 TOP_PLACE_HASH = $(call content_hash,$(TOP_FLOORPLAN_HASH),$(TOP_PLACE_INPUTS))
 TOP_DETAIL_HASH = $(call content_hash,$(TOP_PLACE_HASH),)
@@ -116,9 +119,10 @@ $(TOP_GRT_STAMP): $(TOP_CTS_STAMP)
 	$(TOP_ORFS) do-5_1_grt
 	touch $@
 
+# Detailed routing, like the ECO below, has the machine to itself
 $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	$(call top_forget_from,7)
-	$(TOP_ORFS) do-5_2_route
+	$(TOP_ORFS) NUM_CORES=12 do-5_2_route
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@

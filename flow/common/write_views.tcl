@@ -5,6 +5,14 @@ set libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM
 foreach library $::env($libraries) {
   read_liberty $library
 }
+
+# The platform's typical set holds standard cells only, so the macros' typical
+# views come in by name.
+if {$corner eq "typical" && [info exists ::env(VIEW_TYPICAL_MACROS)]} {
+  foreach library $::env(VIEW_TYPICAL_MACROS) {
+    read_liberty $library
+  }
+}
 read_db $::env(VIEW_ODB)
 
 # The views are written without port drivers, because write_timing_model

@@ -11,7 +11,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Routed parasitics, extracted by eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+# Both corners take the one extraction, read for each. Read once without -corner,
+# the routed tile's worst hold at the fast corner came out 0.6 ps off the per-corner
+# figure and on another endpoint.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
 
 proc report_slacks {label} {
   puts "ECO $label"

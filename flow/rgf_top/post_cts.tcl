@@ -59,6 +59,10 @@ proc arrival {iterm} {
   return $time
 }
 
+source $::env(TOP_FLOW)/scan_reorder.tcl
+estimate_parasitics -placement
+source $::env(TOP_FLOW)/clock_split.tcl
+
 # Clock sinks of clk: tile clock pins, flop clock pins and SRAM clock pins
 set sinks {}
 foreach inst [$block getInsts] {
