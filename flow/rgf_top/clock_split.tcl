@@ -5,10 +5,12 @@
 # gated tree, level-two nets drove 11 to 15 leaf buffers over 120 x 50 um
 # (178 ps of slew estimated, 406 ps routed), and some clock gates drove their
 # first buffer over 130 um. A net whose pins spread over more than 80 um, or
-# whose slowest clock pin sees more than 90 ps at the slow corner, is split in
-# two halves along its wider side, each half behind a buffer at its centre, and
-# any load still more than 80 um from its driver (40 um on a slow net) gets a
-# repeater half-way.
+# whose slowest pin sees more than 60 ps at the slow corner, is split in two
+# halves along its wider side, each half behind a buffer at its centre, and
+# any load still more than 80 um from its driver (20 um on a slow net) gets a
+# repeater half-way, until the net passes. Sign-off holds register clock pins
+# to 60 ps at the typical corner, where this estimate reads about the same as
+# at the slow one.
 set ::clock_split_count 0
 set ::clock_split_reach 80000
 
@@ -55,7 +57,7 @@ proc split_clock_net {net depth} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 
   # Halves
-  if {[llength $loads] > 1 && ($width + $height > $reach || [clock_net_slew $net] > 90.0)} {
+  if {[llength $loads] > 1 && ($width + $height > $reach || [clock_net_slew $net] > 60.0)} {
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $loads]
     set middle [expr {[llength $sorted] / 2}]
@@ -75,14 +77,18 @@ proc split_clock_net {net depth} {
   }
 
   # Repeaters
-  set slow [expr {[clock_net_slew $net] > 90.0}]
+  set slow [expr {[clock_net_slew $net] > 60.0}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [pin_xy $iterm] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance <= $reach && !($slow && $distance > $reach / 2)} continue
+    if {$distance <= $reach && !($slow && $distance > $reach / 4)} continue
     set output [clock_split_buffer [list $iterm] [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
     split_clock_net [$output getNet] [expr {$depth + 1}]
+    set repeated 1
+  }
+  if {[info exists repeated]} {
+    split_clock_net $net [expr {$depth + 1}]
   }
 }
 
