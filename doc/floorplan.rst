@@ -177,11 +177,26 @@ registers rather than their clock pins. When it was given only the tap nets
 (``-clk_nets``), it balanced each net on its own, and the groups of the
 top's registers spread from 339 to 595 ps.
 
-``flow/rgf_top/post_cts.tcl`` measures the result with placement
-parasitics. It pads, with buffers in front of them, any tile, clock gate or
-leaf group of ungated flops that came out more than 20 ps early against the
-tiles' registers, and moves the register trunk as a whole. Every gate is an
-LVT ``ICGx2``, and clock wires are estimated on M5.
+``flow/rgf_top/post_cts.tcl`` then mends the tree's long nets and balances
+it. The builder judges its wires by an M5 estimate, and around the SRAM row
+the routes come out several times longer. In run record "Top: the 58%
+outline" the alignment's gated tree had level-two nets that drove 11 to 15
+leaf buffers over 120 x 50 um (178 ps of slew estimated, 406 ps at SS
+routed), and three clock gates drove their first buffer over 90 to 130 um.
+``flow/rgf_top/clock_split.tcl`` therefore splits every clock net below the
+designed trunks whose pins spread over more than 80 um, or whose slowest pin
+reads more than 60 ps, into two halves along its wider side, each behind a
+buffer at its centre, and puts a repeater half-way to any load that is still
+far from its driver, until the net passes. Sign-off holds register clock
+pins to 60 ps at TT, and there the estimate reads about as at SS. On the
+58% outline that took 95 buffers, and no clock net below the trunks read
+more than 54 ps at TT after it.
+
+The script then measures the tree with placement parasitics. It pads, with
+buffers in front of them, any tile, clock gate or leaf group of ungated
+flops that came out more than 20 ps early against the tiles' registers, and
+moves the register trunk as a whole. Every gate is an LVT ``ICGx2``, and
+clock wires are estimated on M5.
 
 ``pclk`` has a trunk of its own in the same script. Most of its registers
 sit with the APB bridge in the band's west end, far from the pin. Left to
@@ -209,8 +224,17 @@ group among themselves, while the groups' arrivals spread over about 100 ps
 (700 to 804 ps at SS after the tree), so only the steps between groups need
 hold buffers on ``SI``.
 Chained by location alone, the top had needed 7,151 hold buffers after its
-tree, against 388 now (run record "Top: slices take the table bus, chains by
-clock group").
+tree, against 388 with the chains by clock group (run record "Top: slices
+take the table bus, chains by clock group").
+
+Inside one group the tree splits the flops over leaf nets whose arrivals
+differ as well. After the tree, ``flow/rgf_top/scan_reorder.tcl`` orders
+each run of one group's flops in a chain again, leaf net by leaf net from
+west to east, and stitches each ``SI`` straight to the ``QN`` net before it
+(buffers that placement had put on a chain alone are removed). The chains
+keep their flops and lengths. The chains changed leaf net 3,621 times before
+and 845 times after, and the hold buffers on the alignment's ``SI`` pins fell
+from 200 to 11 (run record "Top: clock nets split, chains by clock leaf").
 
 Power
 -----
@@ -283,7 +307,11 @@ Flow stages
 -----------
 
 The top is built by ``mk/top.mk`` in stages, each stamped with a hash of its
-inputs, so a stage reruns when the content of its scripts changes.
+inputs, so a stage reruns when the content of its scripts changes. The tile's
+views count by the name of the tile's own stamp, which hashes everything they
+are built from, since in a fresh build they do not exist yet when make reads
+the rules. The stages run on eight threads, detailed routing and the ECO on
+twelve, with nothing else in the flow beside them.
 
 ==================== ===========================================================
 target               does
@@ -304,6 +332,8 @@ The ECO stage (``flow/rgf_top/eco.tcl``) starts from the routed database
 each time. The routed wires are extracted first, in a session of their own
 (``flow/rgf_top/eco_extract.tcl``), because an extraction in the ECO's own
 session left wires that detailed routing no longer saw as routed. The ECO
+reads that extraction once for each corner, since a single read without a
+corner left the fast corner's hold a little off the per-corner figure. It
 then repairs slew and capacitance, then setup. Where a failing endpoint's net
 still reaches more than 80 um from its driver, the loads in the far half get
 a buffer of their own at their centroid (a few table-bus nets detour through
