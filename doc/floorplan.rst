@@ -333,8 +333,12 @@ each time. The routed wires are extracted first, in a session of their own
 (``flow/rgf_top/eco_extract.tcl``), because an extraction in the ECO's own
 session left wires that detailed routing no longer saw as routed. The ECO
 reads that extraction once for each corner, since a single read without a
-corner left the fast corner's hold a little off the per-corner figure. It
-then repairs slew and capacitance, then setup. Where a failing endpoint's net
+corner left the fast corner's hold a little off the per-corner figure.
+Sign-off holds every register on a stream port path to within 45.5 ps of
+the mean clock arrival of the top's registers, so a port register more than
+30 ps off that mean at SS first moves to a leaf clock net within 60 um whose
+registers sit nearer the mean, below the same clock gate or the same ungated
+trunk (``flow/rgf_top/eco_port_clock.tcl``). It then repairs slew and capacitance, then setup. Where a failing endpoint's net
 still reaches more than 80 um from its driver, the loads in the far half get
 a buffer of their own at their centroid (a few table-bus nets detour through
 the slice strip, and the resizer could not rebuffer them). Hold is repaired

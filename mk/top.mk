@@ -48,7 +48,8 @@ TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
 	flow/rgf_top/clock_split.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl
 TOP_ROUTE_INPUTS =
-TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_route.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_port_clock.tcl \
+	flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))

@@ -26,6 +26,8 @@ proc report_slacks {label} {
 }
 report_slacks before
 
+source $::env(TOP_FLOW)/eco_port_clock.tcl
+
 # Cells as routed
 set routed {}
 foreach inst [$block getInsts] {
@@ -158,6 +160,9 @@ foreach inst [concat $changed [dict values $neighbours]] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $::eco_clock_nets {
+  dict set touched [$net getName] $net
 }
 puts "ECO: [llength $changed] cells changed, [dict size $neighbours] cells beside them"
 # Nets with a marker left by detailed routing
