@@ -13,8 +13,9 @@ interface".
 
 The block is not signed off yet. Both levels are built on the outlines that
 the specification's goals allow (see "Outline"). The tile gives SIGNOFF
-PASS there (run record "Tile: the 58% outline"). The top's figures and
-misses are those of run record "Top: the 58% outline", with every miss in
+PASS there (run record "Tile: the 58% outline", repeated to the last digit
+in run record "Top: clock nets split, chains by clock leaf"). The top's
+figures and misses are those of the latter run record, with every miss in
 ``signoff/pending``. A figure given with an earlier run record was measured
 on the first, larger outline and is marked so where it still stands.
 
@@ -99,8 +100,8 @@ the top and 0.8% to the tile, with every SRAM taken at 3 mW:
 ========== ========= ================================== =======================================================
 level      share     measured                           run record
 ========== ========= ================================== =======================================================
-rgf_top    2.2%      2.25% on VDD, at (147.1, 145.8) um "Top: timing ECO on the routed database"
-rgf_tile   0.8%      0.44% (3.1 mV)                     "Tile: clock tree, routing and the first full sign-off"
+rgf_top    2.2%      1.33% on VDD (9.3 mV)              "Top: clock nets split, chains by clock leaf"
+rgf_tile   0.8%      0.33% (2.3 mV)                     "Tile: the 58% outline"
 ========== ========= ================================== =======================================================
 
 The drop is counted from the feed points, so the bumps' own resistance and
@@ -125,20 +126,18 @@ views. ``pclk`` has a small tree of its own.
      - value
      - run record
    * - tile's ``clk`` pin to its registers, in the tile's views
-     - 272 ps
-     - "Tile: clock tree, routing and the first full sign-off"
-   * - top's ``clk`` pin to the tiles' registers
-     - 749 ps
-     - "Top: slices take the table bus, chains by clock group"
-   * - top's ``clk`` pin to its own register groups
-     - 700 to 804 ps
-     - same
+     - 260 ps (skew 43 ps)
+     - "Tile: the 58% outline"
+   * - top's ``clk`` pin to its own registers, mean
+     - 672 ps (511 at TT, 420 at FF)
+     - "Top: clock nets split, chains by clock leaf"
+   * - top's ``clk`` pin to the latest register, in the top's views
+     - 894 ps (701 at TT, 589 at FF)
+     - same (``make handoff``)
 
-The top's figures are estimates from placement parasitics after its clock
-tree. At global route its trunk nets came out two to three times longer
-than that estimate, and no insertion delay of the routed top has been
-recorded. The top's Liberty views carry the routed figure once they are
-written (see "Hand-off views").
+The mean is sign-off's figure on the routed top, with extracted parasitics.
+The largest insertion is the one that the top's hand-off Liberty views
+state.
 
 Every port budget below counts from the mean clock arrival at the top's
 registers, at each corner. The chip's tree must therefore clock the
@@ -268,10 +267,11 @@ signal.
 
 ``make scan-shift-top`` shifted all 112 chains on the final netlists,
 38,686 flops in all, each clock's chains with only that clock running (run
-record "Top: timing ECO on the routed database"). Shifting both clocks'
-chains together is timed in the shift mode but has not been simulated. Flat
-timing of the whole hierarchy on the same netlists (``make flat-timing``)
-gives +5.05 ns of setup at SS in shift mode.
+record "Top: clock nets split, chains by clock leaf"). Shifting both clocks'
+chains together is timed in the shift mode but has not been simulated. The
+top's sign-off gives +5.03 ns of setup at SS in shift mode. After the clock
+tree the top's chains are put in order again leaf by leaf inside each clock
+group, so the order along a chain is the netlist's, not the placement's.
 
 Hand-off views
 --------------
@@ -328,9 +328,9 @@ top's measured arrival. The functional file holds ``scan_en`` and
 and the timing that was signed off is read that way. Without it the two are
 free, as in the flow, and ``6_final.sdc`` is that reading.
 
-No run record covers ``make handoff`` yet, so the top's LEF and Liberty
-views have not been written from the final database or read back. The tile's
-views are those that the top was built on.
+``make handoff`` ran on the databases of run record "Top: clock nets split,
+chains by clock leaf", and wrote every view above. The views have not been
+read back by a chip flow.
 
 Power
 -----
@@ -348,22 +348,22 @@ sustained ``workload`` run (four frame tiles back to back), and idle is the
      - value
      - run record
    * - standard cells at full load, tiles and top
-     - 150.1 mW
-     - "Top: timing ECO on the routed database" (``make power-ratio``)
+     - 151.1 mW
+     - "Top: clock nets split, chains by clock leaf" (``make power-ratio``)
    * - standard cells in idle
-     - 7.45 mW
+     - 7.57 mW
      - same
    * - idle against full load (the specification's at most 15%)
-     - 4.96%
+     - 5.01%
      - same
    * - whole block at full load, as sign-off counts it
-     - 187.5 mW
-     - "Top: timing ECO on the routed database" (sign-off)
+     - 188.3 mW
+     - "Top: clock nets split, chains by clock leaf" (sign-off)
    * - one tile at full load
-     - 7.03 mW
-     - "Tile: clock tree, routing and the first full sign-off"
+     - 7.05 mW
+     - "Tile: the 58% outline"
 
-Sign-off's figure counts each tile at its own run's 7.03 mW and each SRAM at
+Sign-off's figure counts each tile at its own run's 7.05 mW and each SRAM at
 the assumed 3 mW, and those 36 mW are an estimate. At the typical corner's
 0.7 V it comes to about 270 mA. The SRAMs' idle power is in no figure.
 
@@ -376,21 +376,20 @@ Whatever depends on its timing, power or layout is an estimate:
 - Its timing at every corner is that of the typical view, with its cell
   delays derated by 10% in place of 5% (its 218 ps from clock to data out
   counts as 240 ps). Every slack on a path to or from an SRAM pin rests on
-  that view, the hold miss of -5.7 ps at an SRAM write-data pin included
-  (run record "Top: timing ECO on the routed database").
+  that view.
 - The hold buffers in front of the SRAM inputs were sized against its
   typical hold times.
-- Each SRAM is taken at 3 mW, so the top's 187.5 mW and its 2.25% IR drop
-  are estimates (same run record).
-- The SRAM has no layout, and DRC and LVS of the top (LVS clean, same run
+- Each SRAM is taken at 3 mW, so the top's 188.3 mW and its 1.33% IR drop
+  are estimates (run record "Top: clock nets split, chains by clock leaf").
+- The SRAM has no layout, and DRC and LVS of the top (both clean, same run
   record) saw none of it.
 
 Open items
 ----------
 
 The top's misses stand in ``signoff/pending`` with their figures. Each was
-found by sign-off of the top, or by flat timing, on the database of run
-record "Top: timing ECO on the routed database":
+found by sign-off of the top on the database of run record "Top: clock nets
+split, chains by clock leaf":
 
 .. list-table::
    :header-rows: 1
@@ -400,41 +399,26 @@ record "Top: timing ECO on the routed database":
      - figure against limit
      - where and why
    * - setup and hold
-     - setup -136.1 ps at SS on 11 endpoints, hold -5.7 ps at FF on 1
+     - setup -9.4 ps at SS on 10 endpoints, hold -6.2 ps at FF on 1
        endpoint
-     - The setup misses are alignment registers fed from
-       ``u_align.data_q``, through a hold buffer's net that the ECO's
-       fallback reroute made longer than the ECO had timed (0.71 ns slew).
-       The hold miss is an SRAM write-data pin.
+     - The setup misses are input paths from ``s_axis_tlast`` into the input
+       packer, the hold miss an alignment register.
    * - slew and capacitance
-     - up to 0.75 ns on 101 pins (at most 0.32 ns) and 31.5 fF on 4 pins
+     - up to 0.63 ns on 49 pins (at most 0.32 ns) and 30.9 fF on 1 pin
        (at most 23.0 fF)
-     - nets that the same reroute made longer
+     - the network slices' window inputs and their repair buffers, on nets
+       that detour around the congested south strip of the band under the
+       G0 pair
    * - clocks
-     - port-register skew 75.7 ps at 2 of 238 registers (at most 45.5 ps),
-       clock slew up to 154 ps at TT on 22 pins (at most 60 ps)
-     - the skew at ``u_align.row_i[299]``, the slew at the ``pclk`` reset
-       synchronizer
-   * - IR drop
-     - 2.25% on VDD (at most 2.2%)
-     - at the band's centre
-   * - DRC
-     - 3,212 V6 spacing markers
-     - stacked vias from the band's M5 straps to M8, which need a cut pitch
-       and with it a new floorplan
-   * - flat timing
-     - setup -136.1 ps (TNS -866.7 ps) at SS and hold -5.7 ps at FF, in
-       both modes
-     - the same paths as the top's sign-off
+     - port-register skew 73.7 ps at 4 of 238 registers (at most 45.5 ps),
+       clock slew 67.4 ps at TT on 1 pin (at most 60 ps)
+     - the skew at the first flop of scan chain 103, which counts as a port
+       register through ``scan_in[103]``
 
-Other points are open as well:
-
-- After the ECO the router of the flow counts 1,145 markers, 888 of them on
-  M2, while sign-off's routing check passes. Sign-off's DRC judged 282 of
-  the top's 1,410 windows and did not see them. In the tile it judged 36 of
-  50 windows and left unjudged 10,296 markers in 14 rules that stock ASAP7
-  blocks break too.
-- The insertion delay of the routed top has not been recorded, and the
-  ``pclk`` tree has no recorded figures.
-- ``make handoff`` has not run (see "Hand-off views").
+Flat timing of the whole hierarchy on the same netlists (``make
+flat-timing``) reads setup -24.3 ps at SS, 15 ps below the top's sign-off on
+the same input-packer path, and hold -6.6 ps at FF on 225 endpoints inside
+the tiles, their input registers fed by the slices, which the top's
+sign-off through the tiles' views does not see. It stands in
+``signoff/pending`` as well.
 

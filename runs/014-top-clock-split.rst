@@ -89,3 +89,148 @@ back over tile 10 on M7 to y = 170 um, about 400 um of wire for pins 83 um
 apart, so the detour comes from the congested strip and not from the
 repair. The second round cannot see it, because its own incremental route
 makes it. Detailed routing follows these guides.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing ran on twelve threads for 72 minutes and converged in six
+iterations::
+
+    [INFO DRT-0199]   Number of violations = 20046.
+    [INFO DRT-0199]   Number of violations = 3176.
+    [INFO DRT-0199]   Number of violations = 2339.
+    [INFO DRT-0199]   Number of violations = 130.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed database, timed as sign-off times it (test controls at 0, the
+ECO's extraction read for each corner), before the ECO:
+
+================================ ========== ========== ==========
+figure                           SS         TT         FF
+================================ ========== ========== ==========
+setup WNS                        -151.4 ps  +109.1 ps  +156.4 ps
+hold WNS                         +17.7 ps   +6.3 ps    -5.7 ps
+clock pins over 50 ps of slew    --         1 (67 ps)  --
+================================ ========== ========== ==========
+
+The setup misses are ten ``u_align.row_g`` registers behind the detoured
+nets of the global route (-151.4 ps at ``row_g[257]``), and two output
+packer registers at -4 ps. 41 pins broke the slew limit, up to 492 ps.
+Run 013 had 13 clock pins over the 60 ps limit at TT, up to 102.7 ps; here
+one pin read 67 ps.
+
+The registers on the stream ports spread from 688 to 767 ps (late arrival
+at SS) against a mean of 721 ps over the top's clk registers, and the clk
+reset synchronizer's output flop sat 45.8 ps late, on the limit's edge. The
+ECO now first moves such a register to a nearer leaf below the same gate or
+trunk (``flow/rgf_top/eco_port_clock.tcl``), which put that flop on a leaf
+about 14 ps off the mean.
+
+The ECO then repaired 41 slew misses (10 buffers, 5 resizes), setup with 7
+resizes (-151.4 to +3.2 ps in its own timing) and hold with 152 buffers
+(-27.7 ps after the move, to +5.0 ps), changed 174 cells and routed 1,679
+nets again. Its first route attempt converged in seven iterations in about
+an hour::
+
+    [INFO DRT-0199]   Number of violations = 6385.
+    [INFO DRT-0199]   Number of violations = 1225.
+    [INFO DRT-0199]   Number of violations = 1080.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its own extraction afterwards read -29.9 ps of setup and -6.2 ps of hold
+with the test controls free (TNS -33 ps).
+
+Sign-off
+--------
+
+``signoff run signoff/rgf_top.toml --record`` on the finished database gave
+SIGNOFF OPEN with three checks open, every other check passing::
+
+    OPEN  slack        33 of 36 items passed
+          fail setup/func/SS: -0.009432 ns (at least 0), s_axis_tlast to
+          u_in_packer.inw_word[7]$_SDFFE_PP0P_/D; 10 of 20079 endpoints miss
+          fail hold/func/FF: -0.006246 ns (at least 0), u_align.data_q[11]
+          to u_align.row_i[206]$_DFF_P_/D; 1 of 20077 endpoints miss
+    OPEN  clocks       11 of 16 items passed
+          fail port_skew/func/SS/clk: 0.07368 ns (at most 0.04545),
+          u_align.row_i[12]$_DFF_P_/CLK at 0.746, mean 0.6723
+          fail slew/func/TT: 67.41 ps (at most 60), u_align.row_g[90]/CLK
+    OPEN  electrical
+          fail slew/func/SS: 49 pins over; worst g_tile[15].u_slice.win_i[2]/D
+          0.6321 ns (at most 0.32)
+          fail capacitance/func/SS: 1 pins over; worst wire15438/Y 30.88 fF
+
+================================ ================= ==========================
+figure (sign-off)                run 013           this run
+================================ ================= ==========================
+setup at SS                      -25.8 ps, 24      -9.4 ps, 10 endpoints
+hold at FF                       -14.2 ps          -6.2 ps, 1 endpoint
+slew over 0.32 ns at SS          76 pins           49 pins, up to 0.63 ns
+capacitance                      0                 1 pin, 30.9 fF
+port-register skew               59.0 ps, 9        73.7 ps, 4 of 238
+clock slew at TT                 102.7 ps, 13 pins 67.4 ps, 1 pin
+clock arrival at SS, mean        --                672 ps (TT 511, FF 420)
+static IR drop on VDD            1.33%             1.33%
+DRC (deck), router markers       0, 0              0 (267 of 1,334 windows), 0
+cells of the top, cell area      33,751, 5,275 um2 33,817, 5,297 um2
+LVS, routing, equivalence        pass              pass
+================================ ================= ==========================
+
+The port-register skew is new in kind. The scan ports count as ports with
+their nominal budgets, so the first and last flop of each of the top's
+chains are port registers, and the reorder made ``u_align.row_i[12]`` the
+first flop of chain 103 (traced from ``scan_in[103]`` through seven hold
+buffers). Its leaf of ``u_align.input_clk`` arrives 74 ps after the mean.
+The ECO's port-register step looks only at the stream ports, so it did not
+see it. Either the reorder keeps chain ends on leaves near the mean, or the
+ECO step takes the scan ports too; neither ran here.
+
+The slew misses sit on the network slices' window inputs and their repair
+buffers, the nets that cross the congested south strip; the one capacitance
+miss is a repair buffer there as well. The setup misses are input paths from
+``s_axis_tlast`` into the input packer (-9.4 ps), and the hold miss one
+alignment register at FF.
+
+Own checks on the final netlists: scan shift of all 112 chains (38,686
+flops) passes, so run 013's failure of that count did not come back; SLVT
+10.42%, gated flops 99.62% (top 98.87%), idle against full load 5.01%
+(7.57 of 151.1 mW). ``make handoff`` wrote every view of both levels; the
+top's Liberty views give 894, 701 and 589 ps of largest clock insertion at
+SS, TT and FF.
+
+Open, in order: the congested south strip under the G0 pair (placement
+density or the slices' spread there), which causes the detours, the slews
+and with them the alignment's setup before the ECO; chain ends at the mean
+clock arrival; the clock pin at 67 ps; the input packer's 9 ps.
+
+Flat timing (``make flat-timing``) on sign-off's netlists and extraction::
+
+    CHECK flat_func_SS_setup_slack_ps -24.3 >=0 FAIL
+    PATH func SS setup from s_axis_tlast to u_in_packer.inw_word[7]$_SDFFE_PP0P_/D
+    COMPARE func SS setup flat -24.3 ps, sign-off of the top -9.4 ps, difference -14.8 ps
+    CHECK flat_func_FF_hold_slack_ps -6.6 >=0 FAIL
+    NOTE func FF hold: 225 violating endpoints inside the tiles, 1 in the top
+    PATH func FF hold from g_tile[13].u_slice.win_g[29]$_DFF_P_/QN to g_tile[13].u_tile/input_guidance_q[29]$_DFFE_PP_/D
+    CHECK flat_shift_SS_setup_slack_ps 5033.6 >=0 PASS
+
+The tile alone reads +4.1 ps of hold at FF, and its input registers read
+-6.6 ps in the whole design. So the tile's own hold margin does not cover the
+boundary: the top's slices drive the tile's window inputs faster than the
+tile's fast view assumes, about 10 ps worse than the tile sees alone. The
+next tile build needs about 10 ps more hold margin on its input registers,
+or the top a delay on those nets.
+
+Bookkeeping
+-----------
+
+The first ``make top-cts`` hashed the tile's view files before a fresh build
+had written them, so once they existed every top stamp changed name and the
+next call started the top from synthesis again; it was stopped there. The
+synthesis steps were run once more (deterministic, same inputs) to restore
+their outputs, the floorplan, placement and detailed placement stamps were
+renamed by hand to the new hashes, and ``mk/top.mk`` now names the tile's
+views by their stamp. Every later stage ran under make. The databases are
+those of the flow at commit ``5c4bf5f``.

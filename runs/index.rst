@@ -20,6 +20,7 @@ run                      stage reached      WNS  TNS     hold WNS overflow DRC  
 011-top-eco              sign-off (FAIL)    -136 -722    -5.7     0        1,145 5,272
 012-tile-outline         sign-off (PASS)    0    0       +4.1     0        0     2,349
 013-top-outline          sign-off (FAIL)    -26  -186    -14.2    0        0     5,275
+014-top-clock-split      sign-off (OPEN)    -9.4 -54     -6.2     0        0     5,297
 ======================== ================== ==== ======= ======== ======== ===== ==========
 
 Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so

@@ -12,54 +12,60 @@ the read network and the interfaces.
 
 ## State
 
-The design is **not signed off**. Both levels are built on the outlines that
-the specification's goals allow. The tile `rgf_tile` (46.656 x 93.42 um) is
-routed to GDS and gives **SIGNOFF PASS** (layout and sign-off at commit
-`8f55a8f`, run record "Tile: the 58% outline"). The RTL is frozen at commit
-`f9ea8e3`. The top `rgf_top` (457.164 x 287.28 um) goes through every stage
-to GDS, its timing ECO included, with the flow of commit `0e608bd`; its
-sign-off run gives **SIGNOFF FAIL** only because two pending rows (IR and
-DRC, now passing) and the recorded figures of the first outline no longer
-matched, and the rows are updated (run record "Top: the 58% outline"). The
-misses left, each in `signoff/pending`: setup -25.8 ps on 24 endpoints, hold
--14.2 ps on `m_axis_tready`, slew on 76 pins (the alignment's clock branch
-nets among them), port-register skew 59 ps and clock slew 103 ps at TT; the
-top's scan-shift check fails its flop count, not yet diagnosed, and flat
-timing has not run on these netlists. The figures of the table below that
-name run 011 or earlier come from the first outline.
+The design is **not signed off**. Both levels were rebuilt from a clean
+checkout at commit `5c4bf5f` on the outlines that the specification's
+goals allow (run record "Top: clock nets split, chains by clock leaf"). The
+RTL is frozen at commit `f9ea8e3`.
+
+- The tile `rgf_tile` (46.656 x 93.42 um) is routed to GDS and gives
+  **SIGNOFF PASS**, with the same figures to the last digit as its first run
+  on this outline (run record "Tile: the 58% outline").
+- The top `rgf_top` (457.164 x 287.28 um) goes through every stage to GDS,
+  its timing ECO included. Its sign-off run gives **SIGNOFF OPEN** with
+  26 checks passing (IR 1.33%, DRC, LVS, routing, equivalence, gate-level
+  simulation among them) and three open: setup -9.4 ps on 10 input-packer
+  endpoints and hold -6.2 ps on one alignment register, slew on 49 pins and
+  one capacitance miss, and port-register skew 73.7 ps (a scan chain's first
+  flop) with one clock pin at 67 ps at TT. Flat timing and the own checks
+  ran on its netlists.
+
+Every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput at 16 tiles | at most 6,120 cycles a frame tile | 6,064 | bench `workload` |
 | throughput at 12 tiles | in proportion (8,160) | 8,067 | `make bench-tiles12` |
-| bit-exact against the model | all cases | 12 of 12 bench runs, RTL and tile netlists | `make bench`, tile sign-off |
-| tile setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +27.4 ps | tile sign-off |
-| tile hold at FF, routed | 8 ps uncertainty | +6.3 ps | tile sign-off |
-| tile shift mode at SS | 10 ns | +3.67 ns | tile sign-off |
-| tile utilization | 58% routed | 55.7% | tile sign-off |
-| tile static IR drop | 0.8% (of 3% in all) | 0.44% | tile sign-off |
-| tile DRC, LVS, antennas | clean | clean | tile sign-off |
-| tile clock | balanced tree behind the root gate | 256-303 ps at SS, skew 48 ps | `make tile-clock-report` |
+| bit-exact against the model | all cases | 12 of 12 bench runs, RTL and both levels' netlists | `make bench`, sign-off |
+| tile setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +25.3 ps | tile sign-off, 014 |
+| tile hold at FF, routed | 8 ps uncertainty | +4.1 ps | tile sign-off, 014 |
+| tile shift mode at SS | 10 ns | +3.66 ns | tile sign-off, 014 |
+| tile utilization | 58% routed | 57.8% | tile sign-off, 014 |
+| tile static IR drop | 0.8% (of 3% in all) | 0.33% | tile sign-off, 014 |
+| tile DRC, LVS, antennas | clean | clean | tile sign-off, 014 |
+| tile clock | balanced tree behind the root gate | 260 ps at SS, skew 43 ps | tile sign-off, 014 |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
-| top aspect, channels | about 1.6:1, at most 12 um | 1.60:1, 11.70 um | Top: first placement |
-| top global route | no overflow | 0 overflow | Top: slices take the table bus |
-| top detailed route | no marker | 1,145 router markers after the ECO's fallback reroute (0 before the ECO); sign-off's routing check passes | Top: timing ECO on the routed database |
-| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | -136.1 ps, 11 endpoints (pending) | top sign-off |
-| top hold at FF, routed | 8 ps uncertainty | -5.7 ps, 1 endpoint (pending) | top sign-off |
-| top slew, capacitance, clock skew | Liberty and sign-off limits | 101 slew and 4 capacitance misses, port skew 75.7 ps, clock slew 154 ps (pending) | top sign-off |
-| top DRC, LVS | clean | 3,212 V6 spacing markers in the grid (pending); LVS clean | top sign-off |
-| top static IR drop | 2.2% | 2.25% on VDD (pending) | top sign-off |
-| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -136.1 ps (TNS -866.7 ps), hold -5.7 ps; shift setup +5.05 ns (pending) | `make flat-timing` |
-| SLVT share | at most 32% | 11.0% | `make cells-share`, final netlists |
-| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, final netlists |
-| idle power ratio | at most 15% | 4.96% (7.45 mW idle, 150.1 mW full load) | `make power-ratio`, final netlists |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, final netlists |
+| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 014 |
+| top global route | no overflow | 0 overflow, 789,426 um | Top: clock nets split, 014 |
+| top detailed route | no marker | 0 router markers, before and after the ECO | 014 |
+| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | -9.4 ps, 10 endpoints (pending) | top sign-off, 014 |
+| top hold at FF, routed | 8 ps uncertainty | -6.2 ps, 1 endpoint (pending) | top sign-off, 014 |
+| top shift mode at SS | 10 ns | +5.03 ns | top sign-off, 014 |
+| top slew, capacitance | Liberty limits | 49 slew misses up to 0.63 ns, 1 capacitance miss of 30.9 fF (pending) | top sign-off, 014 |
+| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 73.7 ps on 4 of 238, one clock pin at 67.4 ps (pending); mean arrival 672 ps at SS | top sign-off, 014 |
+| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 014 |
+| top static IR drop | 2.2% | 1.33% on VDD | top sign-off, 014 |
+| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -24.3 ps at SS (14 top endpoints), hold -6.6 ps at FF (225 endpoints at tile input registers, 1 in the top); shift setup +5.03 ns (pending) | `make flat-timing`, 014 |
+| SLVT share | at most 32% | 10.4% | `make cells-share`, 014 |
+| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 014 |
+| idle power ratio | at most 15% | 5.01% (7.57 mW idle, 151.1 mW full load) | `make power-ratio`, 014 |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 014 |
 | four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-The top has 33,771 cells of its own in its final netlist and the whole
-design 307,979, against the plan's estimate of 370,000 (run
-record "Cell counts and the tile count").
+Run 014 is this session's rebuild; its figures come from the databases of
+commit `5c4bf5f`. The top has 33,817 cells of its own in its final
+netlist and the whole design 306,841, against the plan's estimate of
+370,000 (run record "Cell counts and the tile count").
 
 ## Building and testing
 
@@ -85,6 +91,21 @@ checks (the top on the placed tile's views), the floorplan checks and
 `power-ratio`, `flat-timing`). It takes hours and is not part of CI.
 `make handoff` copies the hand-off views of both levels (GDS, netlist, SPEF,
 SDC, LEF, Liberty per corner) into `build/handoff`.
+
+The hand-off views of run 014 (databases of commit `5c4bf5f`) are built by
+`make handoff` into `build/handoff/rgf_tile` and `build/handoff/rgf_top`:
+GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session,
+propagated clocks, no port drivers; the top's typical view reads the SRAM's
+and the tile's typical views), final netlist, SPEF, the flow's final SDC and
+the SDC of each mode. doc/integration.rst describes their use.
+
+In this session the stages of a rebuild from a clean checkout took, one
+after the other: tile to GDS 25 minutes (six threads), top synthesis to
+detailed placement 8, clock tree 4, global route 38, detailed route 72
+(twelve threads), ECO 78 (twelve threads), finish 4, top sign-off 31 (nine
+cores), the own checks about 30 beside each other, and the tile's sign-off
+17 beside the top's flow: about 4 hours 50 minutes in all. This is a sum of
+the stages as they ran, not one `make signoff` call.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
