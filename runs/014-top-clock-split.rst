@@ -217,11 +217,11 @@ Flat timing (``make flat-timing``) on sign-off's netlists and extraction::
     CHECK flat_shift_SS_setup_slack_ps 5033.6 >=0 PASS
 
 The tile alone reads +4.1 ps of hold at FF, and its input registers read
--6.6 ps in the whole design. So the tile's own hold margin does not cover the
-boundary: the top's slices drive the tile's window inputs faster than the
-tile's fast view assumes, about 10 ps worse than the tile sees alone. The
-next tile build needs about 10 ps more hold margin on its input registers,
-or the top a delay on those nets.
+-6.6 ps in the whole design, so the tile's own hold margin does not cover
+its boundary in flat timing. The top's sign-off, which sees the tile through
+its fast view, found no hold miss at those pins. Why the boundary reads some
+10 ps worse flat was not looked into; more hold margin at the tile's input
+registers, or a delay on the slices' outputs, would cover it.
 
 Bookkeeping
 -----------
