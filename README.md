@@ -12,10 +12,11 @@ the read network and the interfaces.
 
 ## State
 
-The design is **not signed off**. Both levels were rebuilt from a clean
-checkout at commit `5c4bf5f` on the outlines that the specification's
-goals allow (run record "Top: clock nets split, chains by clock leaf"). The
-RTL is frozen at commit `f9ea8e3`.
+The design is **not signed off**. Both levels were rebuilt from synthesis on
+a new build machine, on the outlines that the specification's goals allow;
+their databases are those of the flow at commit `5c4bf5f` (run record "Top:
+clock nets split, chains by clock leaf"). The RTL is frozen at commit
+`f9ea8e3`.
 
 - The tile `rgf_tile` (46.656 x 93.42 um) is routed to GDS and gives
   **SIGNOFF PASS**, with the same figures to the last digit as its first run
@@ -23,8 +24,9 @@ RTL is frozen at commit `f9ea8e3`.
 - The top `rgf_top` (457.164 x 287.28 um) goes through every stage to GDS,
   its timing ECO included. Its sign-off run gives **SIGNOFF OPEN** with
   26 checks passing (IR 1.33%, DRC, LVS, routing, equivalence, gate-level
-  simulation among them) and three open: setup -9.4 ps on 10 input-packer
-  endpoints and hold -6.2 ps on one alignment register, slew on 49 pins and
+  simulation among them) and three open: setup -9.4 ps on 10 endpoints (the
+  worst from `s_axis_tlast` into the input packer) and hold -6.2 ps on one
+  alignment register, slew on 49 pins and
   one capacitance miss, and port-register skew 73.7 ps (a scan chain's first
   flop) with one clock pin at 67 ps at TT. Flat timing and the own checks
   ran on its netlists.
