@@ -128,32 +128,25 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
-# Timing ECO on the routed database in two rounds, each ending in 5_route.odb,
-# which is kept as the round's own result. Its detailed route passes over the
-# whole die, so it takes twelve threads; nothing else runs beside it in the
-# flow. A route attempt that stops on a pin without an access point (DRT-1231)
-# adds that pin to the list that the next attempt clears around; the fourth
-# attempt routes every signal net again.
+# Timing ECO on the routed database, which rewrites 5_route.odb. Its detailed
+# route passes over the whole die, so it takes twelve threads; nothing else
+# runs beside it in the flow. A route attempt that stops on a pin without an
+# access point (DRT-1231) adds that pin to the list that the next attempt
+# clears around; the fourth attempt routes every signal net again.
 TOP_LOGS = $(TOP_WORK)/logs/asap7/rgf_top/$(TOP_VARIANT)
 TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
 
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
-	for round in 1 2; do \
-	  $(TOP_ORFS) ECO_ROUND=$$round run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_extract_$$round || exit 1; \
-	  $(TOP_ORFS) NUM_CORES=12 ECO_ROUND=$$round run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
-	  rm -f $(TOP_UNREACHABLE); \
-	  for attempt in 1 2 3 4; do \
-	    if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt; then break; fi; \
-	    grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$${round}_$$attempt.log | cut -d' ' -f3 \
-	      >> $(TOP_UNREACHABLE) || exit 1; \
-	    [ $$attempt -lt 4 ] || exit 1; \
-	  done; \
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_round$$round.odb; \
-	  cp $(TOP_REPORTS)/5_eco_drc.rpt $(TOP_REPORTS)/5_eco_drc_$$round.rpt; \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_UNREACHABLE)
+	for attempt in 1 2 3 4; do \
+	  if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
+	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f3 \
+	    >> $(TOP_UNREACHABLE) || exit 1; \
+	  [ $$attempt -lt 4 ] || exit 1; \
 	done
 	touch $@
 

@@ -1,13 +1,9 @@
 # Timing ECO on the routed top
 
-# The ECO runs in two rounds. The route stage keeps its own result as
-# 5_route_routed.odb, the first round starts from it and the second from the
-# first round's result, so the stage gives the same database whenever it is
-# repeated. The second round repairs what the first round's reroute left.
+# The route stage keeps its own result as 5_route_routed.odb, and every ECO run
+# starts from it, so the stage gives the same database whenever it is repeated.
 source $::env(SCRIPTS_DIR)/load.tcl
-set round $::env(ECO_ROUND)
-set start [expr {$round == 1 ? "5_route_routed.odb" : "5_4_eco_round[expr {$round - 1}].odb"}]
-load_design $start 5_route.sdc
+load_design 5_route_routed.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
@@ -19,7 +15,7 @@ set block [ord::get_db_block]
 # the routed tile's worst hold at the fast corner came out 0.6 ps off the per-corner
 # figure and on another endpoint.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start_$round.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
 }
 
 proc report_slacks {label} {
@@ -30,31 +26,24 @@ proc report_slacks {label} {
 }
 report_slacks before
 
+source $::env(TOP_FLOW)/eco_port_clock.tcl
+
 # Cells as routed
 set routed {}
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-source $::env(TOP_FLOW)/eco_port_clock.tcl
-
 # Repair
 # Slew and capacitance first: nets that global route had rebuilt after its
 # own repair came back from the router far longer than estimated (1.4 ns of
-# slew on one table-bus bit). Then setup, and hold. Hold buffers go on the side
-# branches of each net, so they do not touch the setup paths that were just
-# repaired.
-#
-# The margins cover what the ECO's own reroute adds. In run record "Top: clock
-# nets split, chains by clock leaf" the rerouted database read -9.4 ps of setup
-# and -6.2 ps of hold where the repair had left 0 and +5 ps, and 49 window inputs
-# of the slices over the slew limit on nets that the incremental route took
-# through the congested strip. Flat timing reads the input stream's paths about
-# 15 ps worse than the top's sign-off, so setup gets 20 ps.
+# slew on one table-bus bit). Then setup, and hold with the margin of the
+# clock tree stage. Hold buffers go on the side branches of each net, so they
+# do not touch the setup paths that were just repaired.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 # Long nets left failing
 # The resizer could not rebuffer some table-bus nets (RSZ-0075). Their routes
@@ -99,23 +88,14 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
   puts "ECO: [get_full_name $net] reaches [expr {$reach / 1000.0}] um, buffer for $count loads at $location"
   # Without names of our own the command crashed in makeNewInstName
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -load_pins $far -location $location \
-    -buffer_name eco_split_${round}_$split -net_name eco_split_net_${round}_$split
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
   incr split
 }
 if {$split > 0} {
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 }
 
-# Tile boundary
-# The tile's fast view states each input's hold check without the 5% OCV on the
-# tile's own clock tree and input paths. Flat timing of run record "Top: clock
-# nets split, chains by clock leaf" read the tiles' input registers 6.6 to 13.4 ps
-# (median 10.3 ps) worse than the top's sign-off did at the same pins, so hold
-# repair takes 16 ps more at the tiles' clock pins and drops it afterwards.
-set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == rgf_tile" *] -filter "name == clk"]
-set_clock_uncertainty -hold 24 $tile_clock_pins
-repair_timing -hold -hold_margin 8 -verbose
-unset_clock_uncertainty -hold $tile_clock_pins
+repair_timing -hold -hold_margin 5 -verbose
 
 # Legalize only the new and resized cells
 set locked {}
@@ -186,8 +166,7 @@ foreach net $::eco_clock_nets {
 }
 puts "ECO: [llength $changed] cells changed, [dict size $neighbours] cells beside them"
 # Nets with a marker left by detailed routing
-set markers [expr {$round == 1 ? "5_route_drc.rpt" : "5_eco_drc_[expr {$round - 1}].rpt"}]
-set report [open $::env(REPORTS_DIR)/$markers]
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 foreach line [split [read $report] "\n"] {
   foreach source [regexp -all -inline {net:\S+} $line] {
     set net [$block findNet [string range $source 4 end]]

@@ -4,10 +4,8 @@
 # wires in a form that detailed routing no longer read as routed: its first
 # iteration then counted 1.1 million markers against about 200 without it.
 source $::env(SCRIPTS_DIR)/load.tcl
-set round $::env(ECO_ROUND)
-set start [expr {$round == 1 ? "5_route_routed.odb" : "5_4_eco_round[expr {$round - 1}].odb"}]
-load_design $start 5_route.sdc
+load_design 5_route_routed.odb 5_route.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_start_$round.spef
+write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
