@@ -5,25 +5,29 @@ One row a recorded run. Slacks are at SS for setup and FF for hold, in ps;
 area is the placed cell area with taps. A dash means the stage that gives the
 figure did not run.
 
-======================== ================== ==== ======= ======== ======== ===== ==========
-run                      stage reached      WNS  TNS     hold WNS overflow DRC   area (um2)
-======================== ================== ==== ======= ======== ======== ===== ==========
-001-tile-place           detailed placement 0    0       -9.7     --       --    2,098
-002-tile-checks          global placement   --   --      --       --       --    --
-003-tile-cts-trial       clock tree (trial) -177 -25,525 0        --       --    2,400
-004-tile-budgets         clock tree (trial) -0.7 -0.7    0        --       --    2,406
-005-top-first-place      global route       -4.3 -4.3    -12.2    0        --    4,248
-006-top-floorplan-checks global placement   --   --      --       --       --    --
-008-tile-signoff         sign-off (PASS)    0    0       +6.3     0        0     2,329
-009-top-clock-route      global route       -223 -9,646  -141     0        --    --
-010-top-rebuild          detailed route     -421 -1,645  -19.6    0        0     --
-011-top-eco              sign-off (FAIL)    -136 -722    -5.7     0        1,145 5,272
-012-tile-outline         sign-off (PASS)    0    0       +4.1     0        0     2,349
-013-top-outline          sign-off (FAIL)    -26  -186    -14.2    0        0     5,275
-014-top-clock-split      sign-off (OPEN)    -9.4 -54     -6.2     0        0     5,297
-======================== ================== ==== ======= ======== ======== ===== ==========
+======================== ================== ===== ======= ======== ======== ===== ==========
+run                      stage reached      WNS   TNS     hold WNS overflow DRC   area (um2)
+======================== ================== ===== ======= ======== ======== ===== ==========
+001-tile-place           detailed placement 0     0       -9.7     --       --    2,098
+002-tile-checks          global placement   --    --      --       --       --    --
+003-tile-cts-trial       clock tree (trial) -177  -25,525 0        --       --    2,400
+004-tile-budgets         clock tree (trial) -0.7  -0.7    0        --       --    2,406
+005-top-first-place      global route       -4.3  -4.3    -12.2    0        --    4,248
+006-top-floorplan-checks global placement   --    --      --       --       --    --
+008-tile-signoff         sign-off (PASS)    0     0       +6.3     0        0     2,329
+009-top-clock-route      global route       -223  -9,646  -141     0        --    --
+010-top-rebuild          detailed route     -421  -1,645  -19.6    0        0     --
+011-top-eco              sign-off (FAIL)    -136  -722    -5.7     0        1,145 5,272
+012-tile-outline         sign-off (PASS)    0     0       +4.1     0        0     2,349
+013-top-outline          sign-off (FAIL)    -26   -186    -14.2    0        0     5,275
+014-top-clock-split      sign-off (OPEN)    -9.4  -54     -6.2     0        0     5,297
+015-top-second-eco-round ECO round 2        -1084 -55,012 +6.5     0        0     --
+016-top-sram-pins        global route       -91   -4,013  -30.6    0        --    --
+======================== ================== ===== ======= ======== ======== ===== ==========
 
-Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so
+Run 015 gives the ECO's own extraction with the test controls free, and run
+016 the placed top with ideal clocks and global-route parasitics, before any
+repair. Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so
 they have no figures. The top's area is its own cells, without the tiles and
 SRAMs. Its slack is timed as sign-off does, with ``scan_en`` and
 ``test_mode`` held at 0. Left free, as the flow times them, the ``scan_en``

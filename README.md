@@ -31,7 +31,15 @@ clock nets split, chains by clock leaf"). The RTL is frozen at commit
   flop) with one clock pin at 67 ps at TT. Flat timing and the own checks
   ran on its netlists.
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. A second ECO round
+with hold margin at the tile boundary was tried and taken out again, because
+the reroute of its 999 hold buffers in the band's strips cost 1.08 ns of setup
+(run record "Top: a second ECO round, with hold margin at the tile
+boundary"). The next rebuild of the top starts from the floorplan: turning
+the G pairs over, so that their read data leave at the north strip, cut the
+placed top's global-route detours and setup TNS by three quarters (run record
+"Top: SRAM pins and the slice strips"), and the tile's own hold margin at its
+input registers is to cover what flat timing reads at the boundary.
 
 | target | specification | measured | run |
 |---|---|---|---|
