@@ -67,21 +67,25 @@ Pair I\ *l* holds lane *l* of input buffers 0 and 1, pair G\ *l* lane *l* of
 guidance buffers 2 and 3. In each pair the even buffer's macro is mirrored
 (MY) and stands on the west, so both pin edges face the channel between the
 two macros, where the buffer select, the address registers and the SRAMs'
-hold buffers go. From west to east:
+hold buffers go. The read data pins take the lower half of the pin edge, so
+the G pairs are also turned over (R180 west, MX east). Their read data then
+leaves into the north strip and the I pairs' into the south strip, where
+otherwise all twelve read ports would load the south strip (run record "Top:
+SRAM pins and the slice strips"). From west to east:
 
-=========== ============ ===========================================
+=========== ============ =============================================
 x (um)      what         contents
-=========== ============ ===========================================
+=========== ============ =============================================
 0-80.3      west end     input packer, registers, APB bridge
-80.3-125.7  pair I0      buffer 0 lane 0 (MY), buffer 1 lane 0
+80.3-125.7  pair I0      buffer 0 lane 0 (MY), buffer 1 lane 0 (R0)
 125.7-171.1 pair I1      lane 1
 171.1-216.6 pair I2      lane 2
 216.6-240.6 central gap  alignment
-240.6-286.0 pair G0      buffer 2 lane 0 (MY), buffer 3 lane 0
+240.6-286.0 pair G0      buffer 2 lane 0 (R180), buffer 3 lane 0 (MX)
 286.0-331.5 pair G1      lane 1
 331.5-376.9 pair G2      lane 2
 376.9-457.2 east end     output packer, result writer
-=========== ============ ===========================================
+=========== ============ =============================================
 
 Each macro has 268 signal pins at 0.288 um on M4. The SRAM's inputs need about
 five hold buffers each, so a pair channel takes some 1,400 buffers next to its
@@ -292,7 +296,8 @@ Floorplan checks
 - sixteen tiles, even ones south in R0 and odd ones north in MX, in column
   order, with channels of at most 12 um and a band of 95 to 110 um;
 - twelve SRAMs in the band, I pairs west and G pairs east of the center in
-  lane order, each an MY macro west of an R0 one;
+  lane order, each I pair an MY macro west of an R0 one and each G pair an
+  R180 macro west of an MX one;
 - every port on its edge, within its span and on its layer;
 - signals routed on M2 to M7 with no signal wire above M7, and the M9 straps
   as supply pins;

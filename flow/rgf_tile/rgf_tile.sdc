@@ -36,15 +36,26 @@ set_load 5 [all_outputs]
 set reference [at_mean_arrival clk]
 set outside [expr {0.6 * $clk_period}]
 
+# Hold at the data inputs
+# The top times these inputs against the tile's fast view, which leaves out the
+# 5% OCV on the tile's own clock tree. Flat timing read the input registers
+# 6.6 to 13.4 ps worse than the view at the same pins, so the flow's hold repair
+# asks for 16 ps more here. Sign-off and the views keep the true budget.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::timing_view]} {
+  set input_hold 0
+} else {
+  set input_hold -16
+}
+
 # Window row, center guidance and wake level
 set window_ports [get_ports {win_wake win_valid win_pass[*] win_row[*] win_i[*] win_g[*] center_g[*]}]
 set_input_delay {*}$reference -max $outside $window_ports
-set_input_delay {*}$reference -min 0 $window_ports
+set_input_delay {*}$reference -min $input_hold $window_ports
 
 # Table bus
 set table_ports [get_ports {tbl_we tbl_copy tbl_addr[*] tbl_data[*]}]
 set_input_delay {*}$reference -max $outside $table_ports
-set_input_delay {*}$reference -min 0 $table_ports
+set_input_delay {*}$reference -min $input_hold $table_ports
 
 # Reset, synchronous to clk
 set_input_delay {*}$reference -max $outside [get_ports rst_n]

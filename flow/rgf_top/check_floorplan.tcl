@@ -82,8 +82,9 @@ expect {$band >= 95.0 && $band <= 110.0} [format "band %.2f um tall, planned abo
 
 # SRAM pairs
 # Pair I<l> holds lane l of buffers 0 and 1 west of the center, pair G<l> lane l of
-# buffers 2 and 3 east of it. The even buffer's macro is MY on the west, the odd one R0
-# on the east, so both pin edges face the channel between them.
+# buffers 2 and 3 east of it. The even buffer's macro is on the west, the odd one on the
+# east, so both pin edges face the channel between them: MY and R0 in the I pairs, and
+# R180 and MX in the G pairs, which are turned over so their read pins face north.
 expect {[llength $srams] == 12} "[llength $srams] SRAMs, planned 12"
 set sram_west $center
 set sram_east $center
@@ -97,7 +98,8 @@ foreach role {I G} buffers {{0 1} {2 3}} {
     lassign $left - left_orient left_west left_south left_east left_north
     lassign $right - right_orient right_west right_south right_east right_north
     set channel [expr {$right_west - $left_east}]
-    if {$left_orient ne "MY" || $right_orient ne "R0" || $channel <= 0 || abs($left_south - $right_south) > 0.01} {
+    set expected [expr {$role eq "I" ? {MY R0} : {R180 MX}}]
+    if {[list $left_orient $right_orient] ne $expected || $channel <= 0 || abs($left_south - $right_south) > 0.01} {
       lappend wrong "$role$l"
     }
     if {$left_south < $band_south || $left_north > $band_north || $right_south < $band_south || $right_north > $band_north} {
@@ -111,7 +113,7 @@ foreach role {I G} buffers {{0 1} {2 3}} {
     set sram_east [expr {max($sram_east, $right_east)}]
   }
 }
-expect {[llength $wrong] == 0} "pairs I0 I1 I2 west and G0 G1 G2 east of the center, MY facing R0 (wrong: $wrong)"
+expect {[llength $wrong] == 0} "pairs I0 I1 I2 west (MY facing R0) and G0 G1 G2 east (R180 facing MX) of the center (wrong: $wrong)"
 
 # Middle channel
 set channel_west 0.0

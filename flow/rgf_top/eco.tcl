@@ -26,24 +26,31 @@ proc report_slacks {label} {
 }
 report_slacks before
 
-source $::env(TOP_FLOW)/eco_port_clock.tcl
-
 # Cells as routed
 set routed {}
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+source $::env(TOP_FLOW)/eco_port_clock.tcl
+
 # Repair
 # Slew and capacitance first: nets that global route had rebuilt after its
 # own repair came back from the router far longer than estimated (1.4 ns of
-# slew on one table-bus bit). Then setup, and hold with the margin of the
-# clock tree stage. Hold buffers go on the side branches of each net, so they
-# do not touch the setup paths that were just repaired.
+# slew on one table-bus bit). Then setup, and hold. Hold buffers go on the
+# side branches of each net, so they do not touch the setup paths that were
+# just repaired.
+#
+# The margins cover what the ECO's own reroute adds. In run record "Top: clock
+# nets split, chains by clock leaf" the rerouted database read -9.4 ps of setup
+# and -6.2 ps of hold where the repair had left 0 and +5 ps, and 49 window inputs
+# of the slices over the slew limit on nets that the incremental route took
+# through the congested strip. Flat timing reads the input stream's paths about
+# 15 ps worse than the top's sign-off, so setup gets 20 ps.
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
 # Long nets left failing
 # The resizer could not rebuffer some table-bus nets (RSZ-0075). Their routes
@@ -92,10 +99,12 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
   incr split
 }
 if {$split > 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 }
 
-repair_timing -hold -hold_margin 5 -verbose
+# The reroute of run record "Top: clock nets split, chains by clock leaf" took
+# 11 ps of hold from one alignment path, so hold keeps 10 ps.
+repair_timing -hold -hold_margin 10 -verbose
 
 # Legalize only the new and resized cells
 set locked {}

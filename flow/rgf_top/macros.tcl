@@ -43,6 +43,9 @@ foreach tile $tiles {
 # Pair I<l> holds lane l of buffers 0 and 1 west of the center, pair G<l> lane l of
 # buffers 2 and 3 east of it. The even buffer's macro is mirrored, so both pin edges face
 # the pair channel, and I2 and G0 flank the alignment gap.
+# The read data pins sit in the lower half of the pin edge. The G pairs are also turned
+# over (R180 and MX), so that their read data leaves into the north strip and the I
+# pairs' into the south one, instead of all twelve read ports loading the south strip.
 set pair_channel 12.0
 set center_gap 24.0
 set srams [instances_of fakeram_256x128]
@@ -60,10 +63,12 @@ foreach sram $srams {
   } else {
     set pair_x [expr {$center + $center_gap / 2 + $l * $pair_width}]
   }
+  set west_orient [expr {$b < 2 ? "MY" : "R180"}]
+  set east_orient [expr {$b < 2 ? "R0" : "MX"}]
   if {$b % 2 == 0} {
-    place_macro -macro_name [$sram getName] -location [list $pair_x $sram_y] -orientation MY
+    place_macro -macro_name [$sram getName] -location [list $pair_x $sram_y] -orientation $west_orient
   } else {
-    place_macro -macro_name [$sram getName] -location [list [expr {$pair_x + $sram_width + $pair_channel}] $sram_y] -orientation R0
+    place_macro -macro_name [$sram getName] -location [list [expr {$pair_x + $sram_width + $pair_channel}] $sram_y] -orientation $east_orient
   }
 }
 
