@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
+# The stock stages set the list themselves, a run script must do it. Without
+# it the hold repair of run record "Top: a second ECO round" used HB1xp67.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 
 # Routed parasitics, extracted by eco_extract.tcl
