@@ -7,7 +7,10 @@ SHELL := /usr/bin/env bash
 # Each area adds its checks to CI_TARGETS
 CI_TARGETS :=
 
-include $(sort $(wildcard mk/*.mk))
+# Sign-off names the stamps of both levels as prerequisites, which make expands
+# as it reads the rule, so it comes after the flows that define them.
+include $(filter-out mk/signoff.mk,$(sort $(wildcard mk/*.mk)))
+include mk/signoff.mk
 
 .PHONY: ci ci-summary
 ci: ci-summary
