@@ -91,6 +91,14 @@ The shift mode uses 60% of its 10 ns period for every port. A minimum of 0
 means that the tile holds its inputs' hold checks even against a driver with
 no delay at all, and asks no hold margin of the top at its outputs.
 
+The flow's own hold repair uses a minimum of -16 ps on the window and table
+inputs, while sign-off and the timing views keep 0. The top times these
+inputs against the tile's fast view, which leaves out the 5% OCV on the
+tile's own clock tree. Flat timing of the whole design read the tiles' input
+registers 6.6 to 13.4 ps worse than the view at the same pins (run record
+"Top: a second ECO round, with hold margin at the tile boundary"), so the
+tile keeps that much hold slack at those inputs itself.
+
 At placement, with ideal clocks, the tile used this much of its share:
 
 ============================= ==================================================

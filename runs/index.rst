@@ -23,13 +23,17 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 014-top-clock-split      sign-off (OPEN)    -9.4  -54     -6.2     0        0     5,297
 015-top-second-eco-round ECO round 2        -1084 -55,012 +6.5     0        0     --
 016-top-sram-pins        global route       -91   -4,013  -30.6    0        --    --
+017-top-g-pairs          detailed route     -7.0  -10     -8.4     0        0     --
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
-Run 015 gives the ECO's own extraction with the test controls free, and run
-016 the placed top with ideal clocks and global-route parasitics, before any
+Runs 015 and 017 give the ECO's own extraction with the test controls free
+(017 before the ECO, whose reroute did not finish), and run 016 the placed
+top with ideal clocks and global-route parasitics, before any
 repair. Runs 002 and 006 stopped the flow or the checks on purpose, on bad inputs, so
 they have no figures. The top's area is its own cells, without the tiles and
 SRAMs. Its slack is timed as sign-off does, with ``scan_en`` and
 ``test_mode`` held at 0. Left free, as the flow times them, the ``scan_en``
 tree gives -31.7 ps (run 005). Run 011's DRC figure counts the router's
 markers; sign-off's deck found 3,212 V6 spacing markers in the grid.
+Run 017 also rebuilt the tile, which gave SIGNOFF PASS (setup +11.5 ps,
+hold +6.7 ps, 2,345 um2 of cells).

@@ -12,47 +12,45 @@ the read network and the interfaces.
 
 ## State
 
-The design is **not signed off**. Both levels were rebuilt from synthesis on
-a new build machine, on the outlines that the specification's goals allow;
-their databases are those of the flow at commit `5c4bf5f` (run record "Top:
-clock nets split, chains by clock leaf"). The RTL is frozen at commit
-`f9ea8e3`.
+The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-- The tile `rgf_tile` (46.656 x 93.42 um) is routed to GDS and gives
-  **SIGNOFF PASS**, with the same figures to the last digit as its first run
-  on this outline (run record "Tile: the 58% outline").
-- The top `rgf_top` (457.164 x 287.28 um) goes through every stage to GDS,
-  its timing ECO included. Its sign-off run gives **SIGNOFF OPEN** with
-  26 checks passing (IR 1.33%, DRC, LVS, routing, equivalence, gate-level
-  simulation among them) and three open: setup -9.4 ps on 10 endpoints (the
-  worst from `s_axis_tlast` into the input packer) and hold -6.2 ps on one
-  alignment register, slew on 49 pins and
-  one capacitance miss, and port-register skew 73.7 ps (a scan chain's first
-  flop) with one clock pin at 67 ps at TT. Flat timing and the own checks
-  ran on its netlists.
+The flow was last changed at commit `5d1e377`: the G pairs are turned over so
+that their read data leave into the north strip, the tile's flow keeps
+16 ps more hold at its window and table inputs, and the top's ECO also takes
+the scan chains' end flops, stray clock pins and margins for its reroute.
+Run 017 built that flow from a clean build folder (run record "Top: G pairs
+turned over, with hold margin inside the tile").
 
-Every miss stands in `signoff/pending` with its figure. A second ECO round
-with hold margin at the tile boundary was tried and taken out again, because
-the reroute of its 999 hold buffers in the band's strips cost 1.08 ns of setup
-(run record "Top: a second ECO round, with hold margin at the tile
-boundary"). The next rebuild of the top starts from the floorplan: turning
-the G pairs over, so that their read data leave at the north strip, cut the
-placed top's global-route detours and setup TNS by three quarters (run record
-"Top: SRAM pins and the slice strips"), and the tile's own hold margin at its
-input registers is to cover what flat timing reads at the boundary.
+- The tile `rgf_tile` (46.656 x 93.42 um) from that flow gives
+  **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization).
+- The top from that flow reached detailed routing with no marker. Its global
+  route timed -1.2 ps before its last repair round, against -173 ps in run
+  014, with 751,404 um of wire against 789,426 um. Its ECO, finish stage and
+  sign-off did not complete in the session (see the run record), so no
+  database of the committed flow's top has been signed off yet.
+
+The top's figures below therefore still come from run 014 (flow commit
+`5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
+sign-off gave **SIGNOFF OPEN** with 26 checks passing (IR 1.33%, DRC, LVS,
+routing, equivalence, gate-level simulation among them) and three open: setup
+-9.4 ps on 10 endpoints and hold -6.2 ps on one alignment register, slew on 49
+pins and one capacitance miss, and port-register skew 73.7 ps with one clock
+pin at 67 ps at TT. Every miss stands in `signoff/pending` with its figure.
+Run 014's top was built on run 014's tile, whose sign-off also passed
+(setup +25.3 ps, hold +4.1 ps).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput at 16 tiles | at most 6,120 cycles a frame tile | 6,064 | bench `workload` |
 | throughput at 12 tiles | in proportion (8,160) | 8,067 | `make bench-tiles12` |
 | bit-exact against the model | all cases | 12 of 12 bench runs, RTL and both levels' netlists | `make bench`, sign-off |
-| tile setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +25.3 ps | tile sign-off, 014 |
-| tile hold at FF, routed | 8 ps uncertainty | +4.1 ps | tile sign-off, 014 |
-| tile shift mode at SS | 10 ns | +3.66 ns | tile sign-off, 014 |
-| tile utilization | 58% routed | 57.8% | tile sign-off, 014 |
-| tile static IR drop | 0.8% (of 3% in all) | 0.33% | tile sign-off, 014 |
-| tile DRC, LVS, antennas | clean | clean | tile sign-off, 014 |
-| tile clock | balanced tree behind the root gate | 260 ps at SS, skew 43 ps | tile sign-off, 014 |
+| tile setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +11.5 ps | tile sign-off, 017 |
+| tile hold at FF, routed | 8 ps uncertainty | +6.7 ps | tile sign-off, 017 |
+| tile shift mode at SS | 10 ns | +3.65 ns | tile sign-off, 017 |
+| tile utilization | 58% routed | 58.4% | tile sign-off, 017 |
+| tile static IR drop | 0.8% (of 3% in all) | 0.34% | tile sign-off, 017 |
+| tile DRC, LVS, antennas | clean | clean | tile sign-off, 017 |
+| tile clock | balanced tree behind the root gate | 263 to 305 ps at SS, skew 42.5 ps | `make tile-clock-report`, 017 |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
 | top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 014 |
@@ -109,13 +107,15 @@ propagated clocks, no port drivers; the top's typical view reads the SRAM's
 and the tile's typical views), final netlist, SPEF, the flow's final SDC and
 the SDC of each mode. doc/integration.rst describes their use.
 
-In this session the stages of a rebuild from a clean checkout took, one
-after the other: tile to GDS 25 minutes (six threads), top synthesis to
-detailed placement 8, clock tree 4, global route 38, detailed route 72
-(twelve threads), ECO 78 (twelve threads), finish 4, top sign-off 31 (nine
-cores), the own checks about 30 beside each other, and the tile's sign-off
-17 beside the top's flow: about 4 hours 50 minutes in all. This is a sum of
-the stages as they ran, not one `make signoff` call.
+Run 017 was started as `make signoff` in a clean worktree. Its stages took,
+one after the other: tile to its views 25 minutes (six threads), top
+synthesis to detailed placement 9, clock tree 4, global route 28, detailed
+route 77 (twelve threads), the ECO's repair 3, and each ECO route attempt
+about 50 before it stopped on DRT-1231. The tile's sign-off took 17 minutes
+beside the top's flow. In run 014 the ECO's route converged at its first
+attempt (78 minutes for the stage), finish took 4, the top's sign-off 31 (nine
+cores) and the own checks about 30 beside each other, about 4 hours
+50 minutes in all. No single `make signoff` call has yet run to its end.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
