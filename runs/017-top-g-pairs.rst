@@ -105,7 +105,9 @@ the ECO had not changed::
 
 The stage's rule then starts the next attempt from the repaired database with
 the wires of every net within 1 um of the collected pins destroyed (105, then
-230 nets). The third attempt was still running when the session had to land,
+230 nets). The third attempt passed its second iteration without a stop
+(16,611, 1,741 and 1,417 violations) and was still running when the session
+had to land,
 so the ECO's result, the finish stage, the top's sign-off, flat timing and
 the own checks on this top did not run. The databases up to the ECO's
 repair are kept in the build folder of this run.
