@@ -2,25 +2,45 @@
 
 SIGNOFF_TILE_OUT = build/signoff/full-tile
 SIGNOFF_TOP_OUT = build/signoff/full-top
+SIGNOFF_STEP_DIR = build/signoff/steps
 
-.PHONY: signoff signoff-tile signoff-top handoff
+.PHONY: signoff signoff-tile signoff-top handoff FORCE
 
 signoff-tile: $(TILE_VIEW_STAMP)
-	signoff run signoff/rgf_tile.toml --out $(SIGNOFF_TILE_OUT)
+	signoff run signoff/rgf_tile.toml -j 4 --out $(SIGNOFF_TILE_OUT)
 
-# The top's check of its levels reads the tile's run, so the tile goes first
-signoff-top: $(TOP_FINISH_STAMP) signoff-tile
-	signoff run signoff/rgf_top.toml --out $(SIGNOFF_TOP_OUT)
+# The top's check of its levels reads the tile's run in $(SIGNOFF_TILE_OUT), so
+# make signoff-tile comes first
+signoff-top: $(TOP_FINISH_STAMP)
+	test -f $(SIGNOFF_TILE_OUT)/report.json
+	signoff run signoff/rgf_top.toml -j 8 --out $(SIGNOFF_TOP_OUT)
 
-# The command at both levels, then the project's own checks. Every step runs
-# even when one before it fails, and the target fails if any did.
+# The command at both levels, then the project's own checks. Each step writes
+# its log and exit status and never stops the others. With make -j3 the tile's
+# steps run while the top is built, and the top's own checks beside its
+# sign-off, at about thirteen threads at most.
 SIGNOFF_STEPS = signoff-tile signoff-top scan-shift-tile scan-shift-top reset-x \
 	cells-share power-ratio flat-timing
+signoff_step = $(SIGNOFF_STEP_DIR)/$(1).status
 
-signoff: $(TILE_VIEW_STAMP) $(TOP_FINISH_STAMP)
+$(SIGNOFF_STEP_DIR)/%.status: FORCE
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory $* > $(@D)/$*.log 2>&1; echo $$? > $@
+	echo "$* exit $$(cat $@), $$(date -u +%H:%M:%S)"
+
+$(call signoff_step,signoff-tile): $(TILE_VIEW_STAMP)
+$(call signoff_step,scan-shift-tile): $(TILE_VIEW_STAMP)
+$(call signoff_step,signoff-top): $(TOP_FINISH_STAMP) $(call signoff_step,signoff-tile)
+$(call signoff_step,flat-timing): $(call signoff_step,signoff-top)
+$(call signoff_step,scan-shift-top): $(TOP_FINISH_STAMP)
+$(call signoff_step,cells-share): $(TOP_FINISH_STAMP)
+# Both measure steps write the same netlists
+$(call signoff_step,power-ratio): $(call signoff_step,cells-share)
+
+signoff: $(foreach step,$(SIGNOFF_STEPS),$(call signoff_step,$(step)))
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  [ "$$(cat $(SIGNOFF_STEP_DIR)/$$step.status)" = 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff steps failed:$$failed"; exit 1; fi; \
 	echo "signoff steps passed: $(SIGNOFF_STEPS)"

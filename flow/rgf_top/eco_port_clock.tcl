@@ -6,10 +6,13 @@
 # last flop of every chain are port registers too. In run record "Top: clock
 # nets split, chains by clock leaf" the routed tree left the clk reset
 # synchronizer's output flop 49 ps late at SS, and the first flop of chain 103
-# 74 ps late. A port register more than 30 ps off the mean at SS moves to the
+# 74 ps late. A port register more than 40 ps off the mean at SS moves to the
 # leaf clock net within 60 um whose registers sit nearest the mean, if that leaf
 # hangs below the same clock gate (or the same ungated trunk) and brings it at
-# least 10 ps closer.
+# least 10 ps closer. At 30 ps, run record "Top: G pairs turned over, with hold
+# margin inside the tile" gave 177 input-packer registers 30 to 37 ps early a
+# delay buffer each, all within the limit, and the larger ECO stopped its route
+# twice.
 #
 # A register far from the rest of its leaf gets a slow clock edge (one alignment
 # flop read 67 ps at TT, 47 um from its leaf buffer, against 60 ps). A register
@@ -86,7 +89,7 @@ foreach name [dict keys $port_registers] {
   set clock_pin [$inst findITerm CLK]
   set arrival [late_arrival [get_pins "$name/CLK"]]
   set off [expr {abs($arrival - $mean)}]
-  if {$off <= 30.0} continue
+  if {$off <= 40.0} continue
 
   lassign [$clock_pin getAvgXY] found x y
   set net [$clock_pin getNet]
