@@ -6,18 +6,20 @@ it, working concrete cases through it. Each row gives the failing case, its
 severity, what was changed and the test or run that covers it. Rows DR12 and
 DR13 come from a second reading of the plan, DR14 from a simulation of the
 first RTL, DR15 from a trial clock tree and DR16 from flat timing after the
-top's first tree. The change of DR15 touches the tile's ports and had a
-reading of its own by a reader who had no part in it, who worked the wake
+top's first tree.
+
+The change of DR15 touches the tile's ports and was read again by a reader
+who had no part in it. The reader worked through, in simulation, the wake
 around idle, configuration writes as it falls, each reset in each cycle of
-its rise and fall, test mode and idle power through in simulation. It found
-no functional fault, a sentence of the specification that described only the
-wake's fall at the end of a job (corrected), and no bench run that checked
-the wake falls again (the wake bench, ``make bench-wake``, which fails on
-sequencers whose wake drops early, rises late or never falls). The change of
-DR16 had one, which worked the table
-loads after idle, the last word before the first row of a pass, refills, the
-pass 4 to pass 1 boundary, a reset in each cycle of a load, scan and idle
-power through in simulation and found no fault.
+its rise and fall, test mode and idle power. No functional fault was found.
+The reading did find a sentence of the specification that described only the
+wake's fall at the end of a job (corrected), and that no bench run checked
+that the wake falls again. The wake bench (``make bench-wake``) covers this
+and fails on sequencers whose wake drops early, rises late or never falls.
+The change of DR16 had a separate reading, which worked through, in
+simulation, the table loads after idle, the last word before the first row of
+a pass, refills, the pass 4 to pass 1 boundary, a reset in each cycle of a
+load, scan and idle power, and found no fault.
 
 .. list-table::
    :header-rows: 1

@@ -339,26 +339,37 @@ each time. The routed wires are extracted first, in a session of their own
 session left wires that detailed routing no longer saw as routed. The ECO
 reads that extraction once for each corner, since a single read without a
 corner left the fast corner's hold a little off the per-corner figure.
-Sign-off holds every register on a stream port path to within 45.5 ps of
-the mean clock arrival of the top's registers, so a port register more than
-30 ps off that mean at SS first moves to a leaf clock net within 60 um whose
-registers sit nearer the mean, below the same clock gate or the same ungated
-trunk (``flow/rgf_top/eco_port_clock.tcl``). It then repairs slew and capacitance, then setup. Where a failing endpoint's net
-still reaches more than 80 um from its driver, the loads in the far half get
-a buffer of their own at their centroid (a few table-bus nets detour through
-the slice strip, and the resizer could not rebuffer them). Hold is repaired
-last, with a 5 ps margin. Only new and resized cells are legalized. The wires
-of every net whose pins were added, moved or resized, of every net of a cell
-beside such a cell, and of every net with a marker left by detailed routing
-are removed and routed again, and then the fill cells go back in. New and moved cells keep one free site on either side, so that the pins
-of the cells beside them stay reachable. Detailed routing of the ECO runs
-in ``flow/rgf_top/eco_route.tcl``, in a session of its own for each attempt,
-from the repaired database. If an attempt stops on a pin without an access
-point (DRT-1231), the make rule adds that pin to a list, and the next attempt
-also routes again the nets of every cell within 1 um of each listed pin. The
-fourth attempt routes every signal net again from its guides. The router
-did not recover from that stop inside one session: a full reroute there had
-stuck at 1,145 markers.
+Sign-off holds every register on a port path, the first and last flop of
+every scan chain among them, to within 45.5 ps of the mean clock arrival of
+the top's registers. A port register more than 40 ps off that mean at SS
+first moves to a leaf clock net within 60 um whose registers sit nearer the
+mean, below the same clock gate or the same ungated trunk
+(``flow/rgf_top/eco_port_clock.tcl``). A late one without such a leaf takes
+its clock one buffer further up, and an early one gets a delay buffer in
+front of its clock pin. A register whose clock pin reads over 65 ps of slew
+moves to a nearer leaf or gets a buffer beside it. The 40 ps threshold leaves
+5.5 ps for the reroute; at 30 ps, 177 input-packer registers within the limit
+got a delay buffer each in run record "Top: G pairs turned over, with hold
+margin inside the tile".
+
+The ECO then repairs slew and capacitance with a 20% margin, then setup with
+20 ps. Where a failing endpoint's net still reaches more than 80 um from its
+driver, the loads in the far half get a buffer of their own at their
+centroid (a few table-bus nets detour through the slice strip, and the
+resizer could not rebuffer them). Hold is repaired last, with a 10 ps
+margin. The margins cover what the ECO's own reroute takes back. Only new
+and resized cells are legalized, and they keep one free site on either side,
+so that the pins of the cells beside them stay reachable. The wires of every
+net whose pins were added, moved or resized, of every net of a cell beside
+such a cell, and of every net with a marker left by detailed routing are
+removed and routed again, and then the fill cells go back in. Detailed
+routing of the ECO runs in ``flow/rgf_top/eco_route.tcl``, in a session of
+its own for each attempt, from the repaired database. If an attempt stops on
+a pin without an access point (DRT-1231), the make rule adds that pin to a
+list, and the next attempt also routes again the nets of every cell within
+1 um of each listed pin. The fourth attempt routes every signal net again
+from its guides. The router did not recover from that stop inside one
+session: a full reroute there had stuck at 1,145 markers.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

@@ -44,8 +44,8 @@ faces the band. The band between the rows is 99.90 um tall (y = 93.69 to
 193.59 um), with the SRAMs in one row at its middle, from x = 80.26 to
 376.90 um. "Top: floorplan, clocking and power" derives these sizes.
 
-The LEF abstract of the top is written with every layer that it uses
-blocked over the whole outline, so the chip routes nothing across the
+The LEF abstract of the top is written with every layer that it uses blocked
+over the whole outline, and the chip therefore routes nothing across the
 block. Inside, signals use M2 to M7, and M8 and M9 carry the supply.
 
 Pins
@@ -140,17 +140,17 @@ The largest insertion is the one that the top's hand-off Liberty views
 state.
 
 Every port budget below counts from the mean clock arrival at the top's
-registers, at each corner. The chip's tree must therefore clock the
-fetcher's and the detail-gain stage's stream registers at the mean arrival
-of ``clk`` in the top, and the APB master's registers at that of ``pclk``.
-The only allowance that the constraints make for a difference between the
-chip's tree and the top's is their uncertainty, 27 ps for setup and 8 ps
-for hold. Any further difference comes out of the neighbour's side. On the
-input stream a neighbour clocked late loses that much of its 360 ps, and one
-clocked early needs that much delay of its own for hold, since the top's
-minimum input delay is 0. On the output stream it is the other way round,
-against 410 ps and a minimum output delay of 0. Inside the top, sign-off holds the port
-registers to within 5% of the period (45.5 ps) of the mean arrival.
+registers, at each corner. The chip's tree must therefore clock the fetcher's
+and the detail-gain stage's stream registers at the mean arrival of ``clk`` in
+the top, and the APB master's registers at that of ``pclk``. The only
+allowance that the constraints make for a difference between the chip's tree
+and the top's is their uncertainty, 27 ps for setup and 8 ps for hold. Any
+further difference comes out of the neighbour's side. On the input stream a
+neighbour clocked late loses that much of its 360 ps, and one clocked early
+needs that much delay of its own for hold, since the top's minimum input delay
+is 0. On the output stream it is the other way round, against 410 ps and a
+minimum output delay of 0. Inside the top, sign-off holds the port registers
+to within 5% of the period (45.5 ps) of the mean arrival.
 
 ``rst_n`` and ``presetn`` are asynchronous to both clocks. Each is
 synchronized by two flops in its own clock, on assertion and on release,
@@ -271,7 +271,8 @@ record "Top: clock nets split, chains by clock leaf"). Shifting both clocks'
 chains together is timed in the shift mode but has not been simulated. The
 top's sign-off gives +5.03 ns of setup at SS in shift mode. After the clock
 tree the top's chains are put in order again leaf by leaf inside each clock
-group, so the order along a chain is the netlist's, not the placement's.
+group. The order along a chain is therefore that of the netlist, not of the
+placement.
 
 Hand-off views
 --------------
@@ -309,14 +310,14 @@ collects the views in ``build/handoff``:
      - ``rgf_tile.sdc``, ``rgf_tile_shift.sdc``
 
 The top's GDS holds the tiles' layout. The kit gives the SRAM as a LEF and a
-typical Liberty view without layout, so its cell in the GDS is empty and the
-chip must supply the memory's own layout. The top's netlist instantiates
+typical Liberty view without layout. Its cell in the GDS is therefore empty,
+and the chip must supply the memory's layout. The top's netlist instantiates
 ``rgf_tile`` and ``fakeram_256x128`` as modules, and the tile's netlist
 defines the first.
 
 The Liberty views are written from the routed database with its extracted
-parasitics and propagated clocks, one corner a session, so each carries the
-level's own insertion delay. The abstract gives the signal pins and the M9
+parasitics and propagated clocks, one corner a session. Each view carries the
+insertion delay of its level. The abstract gives the signal pins and the M9
 supply straps as pins, with the obstructions described under "Outline".
 
 The constraints by mode are the files that sign-off reads. Their port
@@ -329,7 +330,7 @@ and the timing that was signed off is read that way. Without it the two are
 free, as in the flow, and ``6_final.sdc`` is that reading.
 
 ``make handoff`` ran on the databases of run record "Top: clock nets split,
-chains by clock leaf", and wrote every view above. The views have not been
+chains by clock leaf" and wrote every view above. The views have not been
 read back by a chip flow.
 
 Power

@@ -44,7 +44,7 @@ Streams
 An input frame tile is 76 rows of 76 pixels in raster order, four pixels a
 beat, 19 beats a row, 1,444 beats in all. An output frame tile is the 60x60
 base layer, 15 beats a row, 900 beats in all. Both use the AXI4-Stream
-handshake: a beat moves at a clk edge where TVALID and TREADY are both 1.
+handshake, and a beat moves at a clk edge where TVALID and TREADY are both 1.
 
 A typical job runs as follows. Software loads the four pass tables, writes the
 number of frame tiles to JOB_TILES, enables DONE in INT_ENABLE and writes START.
@@ -57,9 +57,9 @@ APB accesses
 ------------
 
 Every access is carried from ``pclk`` into ``clk`` and back by a four-phase
-request and acknowledge through two-flop synchronizers, so it is answered with
-wait states. With ``clk`` at 909 ps and ``pclk`` at 10 ns an access takes these
-numbers of pclk cycles, counting the setup phase:
+request and acknowledge through two-flop synchronizers, and it is therefore
+answered with wait states. With ``clk`` at 909 ps and ``pclk`` at 10 ns an
+access takes these numbers of pclk cycles, counting the setup phase:
 
 .. list-table::
    :header-rows: 1
@@ -75,42 +75,8 @@ numbers of pclk cycles, counting the setup phase:
 The request to the engine side rises one pclk edge after the setup phase.
 Back to back, the bridge also waits for the previous acknowledge to fall, which
 takes the same time, so back-to-back accesses are no slower. A refusal for an
-unmapped address or a busy engine comes from the register block, so it takes
-the full 6 cycles.
-Bits 1:0 of ``apb_paddr`` are ignored.
-
-The bridge itself refuses every access while it sees the engine side in reset
-or not yet alive after it, as given in "Resets". The engine side goes into
-reset at the third clk edge after ``rst_n`` falls. The bridge sees this only
-through a two-flop synchronizer on pclk, so it takes on an access set up
-before the reset has come through and refuses it one or two cycles later.
-Counting the setup phase, such a refusal takes these numbers of pclk cycles:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 10
-
-   * - setup phase begins at
-     - cycles
-   * - the second pclk edge after the engine side goes into reset, or any
-       later one, including those after ``rst_n`` rises
-     - 2
-   * - the first pclk edge after the engine side goes into reset
-     - 3
-   * - the last pclk edge before the engine side goes into reset, if that edge
-       comes after ``rst_n`` falls
-     - 4
-
-The engine side thus goes into reset two to three clk cycles after ``rst_n``
-falls, depending on the phase of clk. When ``rst_n`` falls more than three clk
-cycles (2.73 ns) before a pclk edge, an access whose setup phase begins at that
-edge takes 3 cycles, and one that begins at any later edge takes 2. When
-``rst_n`` falls less than two clk cycles (1.82 ns) before a pclk edge, accesses
-whose setup phase begins at that edge and at the next take 4 and 3 cycles, and
-later ones take 2. In between, the phase of clk decides which of the two
-applies. An access refused in 3 or 4 cycles still has no effect, because its
-request rises, if at all, only while the engine side is in reset and falls
-again before the engine side leaves it.
+unmapped address or a busy engine comes from the register block and takes the
+full 6 cycles.
 
 Registers
 ---------
@@ -136,9 +102,10 @@ bits 19:0 are stored (the shift and two spatial weights), so bits 31:20 read as
 0. Words 10 to 15 of each pass table are unmapped. The word layout is given in
 the specification, section "Pass table layout".
 
-A job processes JOB_TILES frame tiles back to back: it accepts that many input
+A job processes JOB_TILES frame tiles back to back. It accepts that many input
 tiles on the input stream and sends that many output tiles. BUSY is 1 from
-START until the last output beat of the job has been sent; DONE is then set.
+START until the last output beat of the job has been sent, and DONE is then
+set.
 A START with JOB_TILES = 0 sets DONE at once. STATUS bits 31:16 count the
 output tiles sent since the last START and keep their value after the job ends.
 A write to CTRL with bit 0 clear has no effect.
@@ -219,7 +186,7 @@ are named by their ``+test`` argument.
      - ``reset_start`` (each reset in each pclk cycle of a START write)
    * - Access while ``rst_n`` is low and ``pclk`` runs
      - PSLVERR and no effect, answered by the bridge in 2 to 4 cycles by the
-       rule in "APB accesses". This row first gave 2 cycles throughout and
+       rule in "Resets". This row first gave 2 cycles throughout and
        was corrected after ``reset_clk`` failed on it.
      - ``reset_clk`` passes (setup phases at the first and second pclk edge
        after falls early in a pclk cycle, and at the first three after a fall
@@ -229,11 +196,12 @@ are named by their ``+test`` argument.
        access waits and then completes with PSLVERR and no effect.
      - ``reset_apb``
    * - Access in flight when ``rst_n`` falls
-     - Order free: OKAY or PSLVERR. It is never carried out after the reset,
-       and the reset clears what it wrote.
+     - The order is free, and the response is OKAY or PSLVERR. It is never
+       carried out after the reset, and the reset clears what it wrote.
      - ``reset_clk``, ``reset_start``
    * - Access in flight when ``presetn`` falls
-     - Order free: it may or may not take effect, whatever its response.
+     - The order is free. It may or may not take effect, whatever its
+       response.
      - ``reset_start``
    * - Stream beat at the first or second clk edge after ``rst_n`` falls
      - It transfers normally. No beat transfers from the third edge on.
@@ -292,11 +260,11 @@ are named by their ``+test`` argument.
        previous one.
      - every run; ``reset_clk``
 
-The pass tables stay fixed for a whole job, since writes to them are refused while BUSY. The tile keeps two copies
-of the table and picks one per window row by the pass tag, as the
-specification describes in "Pass table layout". The sequencer fills the idle
-copy during the previous pass, so a job may use four different tables with no
-pause between passes.
+The pass tables stay fixed for a whole job, because writes to them are
+refused while BUSY. The tile keeps two copies of the table and picks one per
+window row by the pass tag, as the specification describes in "Pass table
+layout". The sequencer fills the idle copy during the previous pass, which
+lets a job use four different tables with no pause between passes.
 
 Each SRAM macro takes at most one access per clk cycle. Every buffer has one
 owner at a time:
@@ -314,14 +282,14 @@ The two input buffers swap roles only when next I holds a whole tile and the
 sequencer takes it, at the earliest one cycle after the input packer's last
 write request. A pass that reads a guidance buffer starts only after the
 previous pass's last write to it, and the output packer and pass 4 are kept
-apart on GB as given in the table above. Every request reaches its macro at the same
-latency, so requests issued in different cycles never meet.
+apart on GB as given in the table above. Every request reaches its macro at
+the same latency, so requests issued in different cycles never meet.
 
 Input tiles and TLAST
 ---------------------
 
 The input packer counts beats. A beat with TLAST before beat 1,444 ends the
-tile early: the partial tile is discarded, FRAMING is set, and the next beat is
+tile early. The partial tile is discarded, FRAMING is set, and the next beat is
 beat 0 of a new tile. When beat 1,444 arrives without TLAST, the tile is kept,
 FRAMING is set, and every following beat up to and including the next one with
 TLAST is accepted and discarded. This lets the engine find the start of the
@@ -347,14 +315,14 @@ Output tiles
 
 The output packer sends each base layer as 900 beats with TLAST on the last
 one. It sends one beat a cycle while ``m_axis_tready`` stays 1, and any pattern
-of ``m_axis_tready`` is accepted: TVALID, TDATA and TLAST stay unchanged while a
+of ``m_axis_tready`` is accepted. TVALID, TDATA and TLAST stay unchanged while a
 beat waits. A receiver that holds the stream off for long delays the engine,
 which does not start pass 2 of the next frame tile until the packer has read
 all of GB (at full rate this takes about 900 cycles).
 
 After ``rst_n`` alone in the middle of an output tile, the rest of that tile is
 never sent. The next tile's TLAST then arrives more than 900 beats after the
-previous TLAST, which the receiving stage recognizes as a tile cut short; it
+previous TLAST, which the receiving stage recognizes as a tile cut short. It
 keeps only the last 900 beats before that TLAST.
 
 Resets
@@ -375,7 +343,7 @@ the third edge on.
 
 ``rst_n`` alone
   A stream transfer completes normally at the first and second clk edges after
-  ``rst_n`` falls. From the third edge no stream transfer completes:
+  ``rst_n`` falls. From the third edge no stream transfer completes, and
   ``s_axis_tready`` and ``m_axis_tvalid`` are 0 until a new job is started. The
   job is abandoned and every clk-domain register returns to its reset value,
   including the pass tables, JOB_TILES, INT_ENABLE and INT_STATUS. Software
@@ -401,9 +369,42 @@ APB accesses around a reset
   edge after the rise comes before the first pclk edge after it. At the
   nominal clocks that holds whenever ``rst_n`` rises more than three clk
   cycles (2.73 ns) before a pclk edge. An access that is in flight when
-  ``rst_n`` falls completes with OKAY or PSLVERR. It is never carried out after the reset
-  ends, and if the engine side carried it out before the reset, the reset
-  clears what it wrote.
+  ``rst_n`` falls completes with OKAY or PSLVERR. It is never carried out
+  after the reset ends, and if the engine side carried it out before the
+  reset, the reset clears what it wrote.
+
+The bridge itself refuses every access while it sees the engine side in reset
+or not yet alive after it, as given above. The engine side goes into
+reset at the third clk edge after ``rst_n`` falls. The bridge sees this only
+through a two-flop synchronizer on pclk, so it takes on an access set up
+before the reset has come through and refuses it one or two cycles later.
+Counting the setup phase, such a refusal takes these numbers of pclk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10
+
+   * - setup phase begins at
+     - cycles
+   * - the second pclk edge after the engine side goes into reset, or any
+       later one, including those after ``rst_n`` rises
+     - 2
+   * - the first pclk edge after the engine side goes into reset
+     - 3
+   * - the last pclk edge before the engine side goes into reset, if that edge
+       comes after ``rst_n`` falls
+     - 4
+
+The engine side thus goes into reset two to three clk cycles after ``rst_n``
+falls, depending on the phase of clk. When ``rst_n`` falls more than three clk
+cycles (2.73 ns) before a pclk edge, an access whose setup phase begins at that
+edge takes 3 cycles, and one that begins at any later edge takes 2. When
+``rst_n`` falls less than two clk cycles (1.82 ns) before a pclk edge, accesses
+whose setup phase begins at that edge and at the next take 4 and 3 cycles, and
+later ones take 2. In between, the phase of clk decides which of the two
+applies. An access refused in 3 or 4 cycles still has no effect, because its
+request rises, if at all, only while the engine side is in reset and falls
+again before the engine side leaves it.
 
 ``irq`` follows the clk-domain interrupt level through a two-flop
 synchronizer, so it rises or falls 1 to 3 pclk cycles after the event.

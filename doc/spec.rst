@@ -36,8 +36,8 @@ tap weight     ``w = (sw[j] * r + 128) >> 8``, 0..254
 Over the window, ``SW = sum(w)`` needs 13 bits (at most 6,350) and
 ``SWI = sum(w * I[n])`` needs 29 bits (at most 416,147,250). The output is
 ``floor((2 * SWI + SW) / (2 * SW))``, which is ``SWI / SW`` rounded half up. It
-never exceeds the largest I in the window, so it fits 16 bits. When ``SW`` is
-zero the output is ``I[c]``.
+cannot exceed the largest I in the window and therefore fits 16 bits. When
+``SW`` is zero the output is ``I[c]``.
 
 Pass p computes columns and rows ``2p .. 75-2p`` of the frame tile, so the
 valid widths are 72, 68, 64 and 60. The base layer is the pass-4 result at rows
@@ -158,7 +158,7 @@ pass-p result ``x - F(p)``
 
 With these offsets a read of ``TILES + 4`` pixels for strip s starts at
 pixel 0, 2, 4 (or 6 at ``TILES = 12``) of a three-word group, and at
-``TILES = 16`` a strip row of results is exactly two whole words, which the
+``TILES = 16`` a strip row of results is two whole words, which the
 writer stores in two consecutive cycles. At ``TILES = 12`` a strip row covers
 one and a half words. An even strip writes its half of the shared word with
 zeros in the other half, and the next (odd) strip reads that word back and
@@ -200,12 +200,12 @@ E2-E3  alignment register to the slice of the far column up to 240 um of repeate
 E3-E4  slice register to the tile's input register       545 ps outside the tile
 ====== ================================================= ===============================
 
-The longest wire is E2 to E3: the alignment sits in the middle of the band
-and the slices of the outer columns are about 200 um away on each side. The
-tile's share of E3 to E4 is derived in "Filter tile: constraints and physical
-design".
+The longest wire is from E2 to E3, because the alignment sits in the middle of
+the band and the slices of the outer columns are about 200 um away on each
+side. The tile's share of E3 to E4 is derived in "Filter tile: constraints and
+physical design".
 
-The table bus takes the same way. The sequencer's table registers drive the
+The table bus takes the same route. The sequencer's table registers drive the
 sixteen slices, and each slice registers the bus again next to its tile, so
 a table word reaches the tile's ports one cycle after it leaves the
 sequencer. Driven straight from the sequencer, the bus had one cycle from the
@@ -244,21 +244,21 @@ scan_out      6     out   scan chain outputs (tied low until stitching)
 ============= ===== ===== ===============================================
 
 A window is five consecutive ``win_valid`` cycles with row codes 0 to 4 in
-that order and one pass tag; gaps of idle cycles between windows are allowed,
-gaps inside a window are not. The tile produces one ``pix_valid`` per window,
-at a fixed latency after its row 4, the same for every tile.
+that order and one pass tag. Idle cycles are allowed between windows but not
+inside a window. The tile produces one ``pix_valid`` per window, at a fixed
+latency after its row 4, the same for every tile.
 
 The tile's root clock gate is enabled only by ``win_wake``, registered once
-inside the tile. The sequencer raises it in the cycle in which it leaves
-idle, three cycles before the first table word reaches the tiles, and lowers
-it whenever it is idle and every pass it started has been written, when
-every tile is empty. That happens at the end of a job, and also between two
+inside the tile. The sequencer raises it in the cycle in which it leaves idle,
+three cycles before the first table word reaches the tiles, and lowers it
+whenever it is idle and every pass it started has been written. At that point
+every tile is empty. This happens at the end of a job, and also between two
 frame tiles of one job when the next tile's last input beat comes 26 or more
-cycles after pass 4 goes idle; the wake then rises again when the sequencer
+cycles after pass 4 goes idle. The wake then rises again when the sequencer
 leaves idle. A row or table word while the registered wake is low, or pipeline
-state left when it falls, is an error that assertions in the tile report.
-The gate's enable thus comes from a register of the free clock and not from
-a port, because the gate is clocked near the top of the tile's tree.
+state left when it falls, is an error that assertions in the tile report. The
+gate's enable thus comes from a register of the free clock and not from a
+port, because the gate is clocked near the top of the tile's tree.
 
 Pass table layout
 -----------------
@@ -287,8 +287,8 @@ Clocks, resets and modes
 the APB bridge crosses between them, through two-flop synchronizers behind the
 ``rgf_sync`` wrapper. ``rst_n`` resets the clk domain and ``presetn`` the pclk
 domain. Both are synchronized on assertion and on release (two flops in the
-domain's clock), so every handshake output is driven by a flop of its own
-domain and never changes between clock edges. A reset takes effect at the
+domain's clock). Each handshake output is therefore driven by a flop of its
+domain and does not change between clock edges. A reset takes effect at the
 second clock edge after the pin falls, and every transfer up to that edge
 completes normally. Every clock gate is open while its domain is in reset. Each
 reset must be held for at least 4 pclk cycles (40 ns).
@@ -301,11 +301,11 @@ Top units
 ---------
 
 Every unit of the top runs on ``clk`` except the pclk half of the APB bridge.
-``rst_n`` inside the top is the output of ``rgf_reset_sync``: active low and
-synchronous. Requests to the buffers reach their macro at the second clock
-edge after the request cycle (E0 then E1), and read data is valid in the cycle
-after that, so every requester sees the same latency and two requests issued
-in different cycles never meet at a macro.
+``rst_n`` inside the top is the active-low, synchronous output of
+``rgf_reset_sync``. Requests to the buffers reach their macro at the second
+clock edge after the request cycle (E0 then E1), and read data is valid in the
+cycle after that. All requesters therefore see the same latency, and two
+requests issued in different cycles cannot meet at a macro.
 
 =============== ==================================================================
 module          job
@@ -333,7 +333,7 @@ rgf_regs        rgf_in_packer    accept    the job still expects input tiles
 rgf_in_packer   rgf_regs         tile_in   strobe: a whole input tile is in next I
 rgf_in_packer   rgf_regs         framing   strobe: TLAST error seen
 rgf_out_packer  rgf_regs         tile_out  strobe: last beat of an output tile sent
-rgf_regs        rgf_sequencer    tbl_rd_*  pass[1:0], word[3:0] in; data[31:0] out, combinational
+rgf_regs        rgf_sequencer    tbl_rd_*  pass[1:0] and word[3:0] in, data[31:0] out (combinational)
 rgf_in_packer   rgf_buffers      inw_*     valid, word[9:0] (index n), data[127:0]: write next I
 rgf_in_packer   rgf_sequencer    next_full next I holds a whole tile that the sequencer has not taken
 rgf_sequencer   rgf_in_packer    swap      strobe: next I becomes current I, the other buffer is free
@@ -363,17 +363,17 @@ whole design, 16 tiles   273,820   307,979 370,000
 ======================== ========= ======= ========
 
 The synthesis counts are those that sign-off read from the synthesized
-netlists of the current RTL. Its runs of run records "Tile: clock tree,
-routing and the first full sign-off" and "Top: timing ECO on the routed
-database" recorded them, the second with the tile run again. The first
-synthesis had given 14,851 and 24,640 (run record "Cell counts and the tile
-count"), before the tile's wake register (DR15) and the table bus through
-the slices (DR16). The routed counts come from the final netlists of the
-same two runs, the top's from ``make cells-share``. They were measured on
-the present outline and will change when it is reduced. From synthesis to
-routing the tile grows by 11% and the top by 30%, mostly in buffers from
-timing repair, the clock trees and hold repair. The scan chains of the
-routed design hold 38,686 flops, 1,961 in each tile and 7,310 in the top.
+netlists of the current RTL. They were recorded by the sign-off runs of run
+records "Tile: clock tree, routing and the first full sign-off" and "Top:
+timing ECO on the routed database", the second with the tile run again. The
+first synthesis had given 14,851 and 24,640 (run record "Cell counts and the
+tile count"), before the tile's wake register (DR15) and the table bus through
+the slices (DR16). The routed counts come from the final netlists of the same
+two runs, the top's from ``make cells-share``. They were measured on the
+present outline and will change when it is reduced. From synthesis to routing
+the tile grows by 11% and the top by 30%, mostly in buffers from timing
+repair, the clock trees and hold repair. The scan chains of the routed design
+hold 38,686 flops, 1,961 in each tile and 7,310 in the top.
 
 The tile is smaller than estimated because its products stay in carry-save
 form and its two dividers are radix-4 loops. The top is larger. At its

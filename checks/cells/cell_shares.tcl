@@ -9,8 +9,8 @@ set gated_limit 95.0
 
 # Walks back from a flop's clock pin through buffers, inverters and clock
 # gates. Gives gated or ungated when a port is reached, or the cell that
-# stopped the walk. Each net passed keeps its own result, since flops share
-# their nets, and a net above a gate is not gated by it.
+# stopped the walk. The result is kept for each net passed, because flops
+# share their nets. A net above a gate is not gated by it.
 proc clock_source {pin} {
   global net_sources
   set visited {}
@@ -130,7 +130,7 @@ read_verilog $::env(TILE_NETLIST)
 link_design rgf_tile
 set tile [count_level rgf_tile]
 
-# Whole design: the top's own cells and as many tiles as it places
+# Whole design from the top and its placed tiles
 set tiles [dict get $top tiles]
 if {$tiles == 0} {
   error "rgf_top places no rgf_tile"

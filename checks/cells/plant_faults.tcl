@@ -4,7 +4,7 @@ read_db $::env(ODB)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Bypass: each gate's clock net takes over the loads of its gated clock
+# Move the loads of each gated clock to the gate's clock net
 set bypassed 0
 foreach inst [$block getInsts] {
   if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   incr bypassed
 }
 
+# SLVT swap
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]

@@ -97,7 +97,7 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
   puts $report $text
   close $report
 
-  # Drivers are listed one space in, the unannotated loads of a partly annotated one two
+  # Drivers are indented by one space and the unannotated loads of a partly annotated driver by two
   set listed {}
   set names {}
   set kind ""

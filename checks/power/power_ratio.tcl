@@ -4,7 +4,7 @@ foreach library $::env(CELL_LIBERTY) {
   read_liberty $library
 }
 
-# The tile's netlist stands in for its abstract, so every copy is counted
+# The tile's netlist is read in place of its abstract to count every copy
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design rgf_top
@@ -30,16 +30,16 @@ puts "parasitics: top [expr {$::env(TOP_SPEF) eq "" ? "none" : $::env(TOP_SPEF)}
   tile [expr {$::env(TILE_SPEF) eq "" ? "none" : $::env(TILE_SPEF)}]"
 report_parasitic_annotation
 
-# Every cell pin is traced, so nearly all pins must be annotated. A pin left
-# out gets the tool's default activity, and a trial that lost 10% of them
+# Every cell pin is traced, and nearly all pins must be annotated because a
+# pin left out gets the tool's default activity. A trial that lost 10% of them
 # (the top's own cells) read 21.7 mW idle instead of 0.95 mW.
 set annotated_limit 99.5
 set ratio_limit 15.0
 
 # Standard-cell power in mW and the annotated share of pins, for the activity
-# of one SAIF file. The groups of design_power are total, sequential,
-# combinational, clock, macro and pad, four figures each, so the SRAMs
-# (macro) stay out.
+# of one SAIF file. design_power gives four figures for each of the groups
+# total, sequential, combinational, clock, macro and pad. Only sequential,
+# combinational and clock are summed, to leave the SRAMs (macro) out.
 proc window_power {run saif} {
   read_saif -scope TOP/rgf_top_tb/dut $saif
 

@@ -36,8 +36,8 @@ module rgf_tile_reset_tb;
     $display("CHECK %s %0d %0d %s", name, figure, limit, figure <= limit ? "PASS" : "FAIL");
   endtask
 
-  // The tile's reset is already synchronous, so the watch starts at the
-  // first edge after release.
+  // The watch starts at the first edge after release, because the tile's
+  // reset is already synchronous.
   int unknown_pix_valid = 0;
   int unknown_scan_out = 0;
 

@@ -1,4 +1,4 @@
-// SRAM macro for the shift run, since Icarus rejects the kit model's specify block
+// SRAM model for the shift run, in place of the kit model whose specify block Icarus rejects
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,

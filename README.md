@@ -93,10 +93,13 @@ the tile's and the top's flow through global placement with their failure
 checks (the top on the placed tile's views), the floorplan checks and
 `signoff run --early` on the placed levels.
 
-`make signoff` rebuilds both levels to GDS from a clean checkout, runs
+`make -j3 signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` on the tile and then the top, and the project's own checks
 (`scan-shift-tile`, `scan-shift-top`, `reset-x`, `cells-share`,
-`power-ratio`, `flat-timing`). It takes hours and is not part of CI.
+`power-ratio`, `flat-timing`). Each step writes its log and exit status in
+`build/signoff/steps`, and a failing step does not stop the others. With
+`-j3` the tile's steps run while the top is built, and the top's own checks
+beside its sign-off. It takes hours and is not part of CI.
 `make handoff` copies the hand-off views of both levels (GDS, netlist, SPEF,
 SDC, LEF, Liberty per corner) into `build/handoff`.
 

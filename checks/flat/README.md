@@ -23,10 +23,10 @@ only, and the SDCs derate it by 10% in place of 5%.
 ## Settings taken from sign-off
 
 A session sets `SIGNOFF_MODE`, `SIGNOFF_CORNER` and `SIGNOFF_ROLE` as sign-off
-does, so the functional SDC holds `scan_en` and `test_mode` at 0. It sources
-the SDC from the project's root with `::clock_tree_built` set, propagates
-every clock, and turns on on-chip variation, recovery and removal checks and
-clock-gating checks. The SPEFs are read before the SDC, so that
+does, and the functional SDC then holds `scan_en` and `test_mode` at 0. It
+sources the SDC from the project's root with `::clock_tree_built` set,
+propagates every clock, and turns on on-chip variation, recovery and removal
+checks and clock-gating checks. The SPEFs are read before the SDC, so that
 `at_mean_arrival` sees the wires, and again after it, because a `set_load`
 after the first read reaches no net whose model was already reduced.
 
@@ -37,10 +37,10 @@ therefore read copies of the SEQ libraries without that condition, as sign-off
 does, so the registers behind the gates are timed in shift mode too.
 
 Two things differ from the top's sign-off. The mean clock arrival that the
-port budgets count from is taken over every register of the flat design,
-tile registers included, so it can name another reference register than
-sign-off does. And only setup at SS and hold at FF are timed: pulse width,
-slew, capacitance and the typical corner stay with sign-off.
+port budgets count from is taken over every register of the flat design, tile
+registers included, so it can name another reference register than sign-off
+does. And only setup at SS and hold at FF are timed. Pulse width, slew,
+capacitance and the typical corner are left to sign-off.
 
 ## Results and limits
 

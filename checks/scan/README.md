@@ -9,15 +9,15 @@ through the sixteen tiles.
 
 The chains of each clock are shifted with only that clock running and the
 other held low. Chain 111 is shifted with `pclk`, all others with `clk`. We
-first shift 800 zeros to flush the unknown start state, then a single one as
-a marker, and watch `scan_out` for another 800 cycles. A chain's length is the
-first cycle in which its output leaves the flushed value. Since `SDFH` has only
-`QN`, a chain inverts at every flop, so after the zeros its output must be 1
-exactly when its length is odd. A chain fails when the marker never arrives,
-when its output is unknown in any cycle, when the flushed value does not match
-the parity of its length, or when it holds more than 600 flops. A chain that
-holds a flop of the other clock cannot pass the marker while that clock is
-stopped, so a chain that mixes `clk` and `pclk` fails as broken.
+first shift 800 zeros to flush the unknown start state, then a single one as a
+marker, and watch `scan_out` for another 800 cycles. A chain's length is the
+first cycle in which its output leaves the flushed value. Because `SDFH` has
+only `QN`, a chain inverts at every flop. After the zeros its output must
+therefore be 1 exactly when its length is odd. A chain fails when the marker
+never arrives, when its output is unknown in any cycle, when the flushed value
+does not match the parity of its length, or when it holds more than 600 flops.
+A chain that holds a flop of the other clock cannot pass the marker while that
+clock is stopped, so a chain that mixes `clk` and `pclk` fails as broken.
 
 The lengths must also add up to the number of flops in the netlists (`SDF*`
 and `DFF*` cells, the tile's counted sixteen times) less those the flow leaves
@@ -31,7 +31,7 @@ Their second stages are on chains. The tile leaves no flop off.
 The kit models only the R cells. The netlist is copied with its L and SL
 cells renamed to their R twins, which have the same function, and the script
 fails on any cell that still has no model. The kit's SRAM model has a specify
-path that Icarus rejects, so `fakeram_256x128.sv` here stands in for it with
+path that Icarus rejects, and `fakeram_256x128.sv` here stands in for it with
 the same behaviour (read data unknown after a cycle without an access).
 Verilator is not used because it does not take the kit's UDP tables.
 
@@ -57,10 +57,10 @@ the `clk` shift) and needs 3.8 GB of memory.
 
 ## Results
 
-On the tile of the current RTL after global placement, after its clock tree
-and after routing (the flow's final netlist), and on the placed top with the
-older tile it was placed with (1,960 flops a tile). All but the routed tile
-are netlists written from the databases with `scan-netlist`.
+The check was run on the tile of the current RTL after global placement, after
+its clock tree and after routing (the flow's final netlist), and on the placed
+top with the older tile it was placed with (1,960 flops a tile). All but the
+routed tile are netlists written from the databases with `scan-netlist`.
 
 | level | chains | lengths | flops on chains |
 |---|---|---|---|
