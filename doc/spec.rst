@@ -277,8 +277,9 @@ word contents
 
 The tile keeps two copies. The copy in use is picked per window row by bit 0 of
 the pass tag. The sequencer loads the copy for the next pass while the current
-pass runs, and refills a copy only after the last row that used it has left
-the tile's tap-weight stage.
+pass runs. The copy for pass q+1 was last used by pass q-1, so its load waits
+until the writer reports pass q-1 written, long after that pass's last row has
+left the tile's tap-weight stage.
 
 Clocks, resets and modes
 ------------------------
@@ -288,10 +289,12 @@ the APB bridge crosses between them, through two-flop synchronizers behind the
 ``rgf_sync`` wrapper. ``rst_n`` resets the clk domain and ``presetn`` the pclk
 domain. Both are synchronized on assertion and on release (two flops in the
 domain's clock). Each handshake output is therefore driven by a flop of its
-domain and does not change between clock edges. A reset takes effect at the
-second clock edge after the pin falls, and every transfer up to that edge
-completes normally. Every clock gate is open while its domain is in reset. Each
-reset must be held for at least 4 pclk cycles (40 ns).
+domain and does not change between clock edges. The synchronized reset
+asserts at the second clock edge after the pin falls. Transfers at the first
+and second edges complete normally, and from the third edge, where the
+domain's flops are reset, none completes. Every clock gate is open while its
+domain is in reset. Each reset must be held for at least 4 pclk cycles
+(40 ns).
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz,
 ``scan_en`` and ``test_mode`` are 1 and every clock gate is open. Scan flops

@@ -67,6 +67,8 @@ routed tile are netlists written from the databases with `scan-netlist`.
 | `rgf_tile` | 6 | 5 x 327, 326 | 1,961 of 1,961 |
 | `rgf_tile` after its clock tree | 6 | 5 x 327, 326 | 1,961 of 1,961 |
 | `rgf_tile` routed | 6 | 5 x 327, 326 | 1,961 of 1,961 |
-| `rgf_top` | 112 | 80 x 327 and 16 x 325 through the tiles, 15 x 441, 86 (`pclk`) | 38,061 of 38,067 |
+| `rgf_top` placed | 112 | 80 x 327 and 16 x 325 through the tiles, 15 x 441, 86 (`pclk`) | 38,061 of 38,067 |
+| `rgf_top` routed (run 014) | 112 | 96 through the tiles (5 x 327 and 326 each), 14 x 482, 476, 86 (`pclk`) | 38,686 of 38,686 |
 
-The top's final netlist has not been run yet.
+The routed top of run 014 is the flow's final netlist, with the tiles of the
+same run.
