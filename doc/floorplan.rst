@@ -174,6 +174,20 @@ of the band. From there a tile trunk and a register trunk run along the band:
   channel. Each of the top's flops and clock gates hangs on the nearest tap,
   the SRAMs through the gates of their buffers.
 
+Before the trunks are built, every clock gate whose registers spread over
+more than 80 um is cloned (``flow/rgf_top/clock_gate_clone.tcl``): one copy
+for every 60 um of spread, each at the centroid of its share of the
+registers, with the gate's own clock, enable and test inputs. Each copy then
+hangs on its nearest tap like any other gate. Without the copies, four gates
+(the alignment's input and guidance gates, the writer's result gate and the
+sequencer's table gate) drove 46 to 326 registers over 167 to 304 um through
+trees nine levels deep. The sequencer's table gate stood 169 um from the
+centroid of its registers, and the builder balanced the whole clock to the
+latest of them. The tiles' spine then carried 195 ps of delay buffers and
+the top's registers sat at 790 to 952 ps at SS. With 18 copies they sit at
+660 to 770 ps, and hold repair after the tree needs 1,253 buffers instead of
+1,763 (run record "Top: clock gates cloned along the band").
+
 The tree builder then builds below every tap and gate and balances the
 whole tree at once, counting each tile with the insertion delay of its
 timing view (272 ps at SS), so that the top's registers meet the tiles'

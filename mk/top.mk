@@ -43,7 +43,7 @@ TOP_FLOORPLAN_INPUTS = flow/rgf_top/macros.tcl flow/rgf_top/pdn.tcl \
 TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 	flow/rgf_top/scan_stitch.tcl flow/common/check_placed.tcl
 
-TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl \
+TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top/clock_gate_clone.tcl \
 	flow/rgf_top/post_cts.tcl flow/rgf_top/scan_reorder.tcl \
 	flow/rgf_top/clock_split.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl

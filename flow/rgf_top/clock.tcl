@@ -6,6 +6,7 @@ set units [$block getDbUnitsPerMicron]
 set ::buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
 
 source $::env(COMMON_FLOW)/clock_gates.tcl
+source $::env(TOP_FLOW)/clock_gate_clone.tcl
 
 proc macros_of {master_name} {
   set found {}
