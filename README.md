@@ -14,20 +14,22 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow was last changed at commit `5d1e377`: the G pairs are turned over so
-that their read data leave into the north strip, the tile's flow keeps
-16 ps more hold at its window and table inputs, and the top's ECO also takes
-the scan chains' end flops, stray clock pins and margins for its reroute.
-Run 017 built that flow from a clean build folder (run record "Top: G pairs
-turned over, with hold margin inside the tile").
+The flow was last changed at commit `2971e54`: clock gates whose registers
+spread over more than 80 um along the band are cloned before the top's tree
+is built, which takes the top's registers from 790-952 ps to 660-770 ps of
+insertion at SS (run record "Top: clock gates cloned along the band"). The
+commits before it turned the G pairs over, kept 16 ps more hold at the
+tile's inputs in its flow and gave the ECO its chain-end, stray-pin and
+margin steps (run record "Top: G pairs turned over, with hold margin inside
+the tile").
 
 - The tile `rgf_tile` (46.656 x 93.42 um) from that flow gives
-  **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization).
-- The top from that flow reached detailed routing with no marker. Its global
-  route timed -1.2 ps before its last repair round, against -173 ps in run
-  014, with 751,404 um of wire against 789,426 um. Its ECO, finish stage and
-  sign-off did not complete in the session (see the run record), so no
-  database of the committed flow's top has been signed off yet.
+  **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization), built
+  twice from a clean folder in runs 017 and 018 with the same figures.
+- The top from that flow has been taken through global route with no
+  overflow (run 018). Its detailed route, ECO, finish stage and sign-off
+  have not completed, so no database of the committed flow's top has been
+  signed off yet.
 
 The top's figures below therefore still come from run 014 (flow commit
 `5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
