@@ -92,3 +92,45 @@ step. The clock-tree stage run at eight threads gave the same database
 
 The clones went into the flow at commit ``2971e54``, the old flow's
 detailed route was stopped and the cloned top was routed.
+
+Detailed route
+--------------
+
+Detailed routing of the cloned top on twelve threads converged to no marker
+in 2 h 39 min, of which about 54 minutes shared the machine with a CI dry run
+held to three cores at low priority::
+
+    [INFO DRT-0199]   Number of violations = 18231.
+    [INFO DRT-0199]   Number of violations = 2882.
+    [INFO DRT-0199]   Number of violations = 2153.
+    [INFO DRT-0199]   Number of violations = 101.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The routed database, extracted as the ECO's first step does
+(``eco_extract.tcl``, run by hand) and timed at both corners with the flow
+SDC (test controls free), reads:
+
+=================================== =============== ===============
+routed top, before the ECO          run 017         this run
+=================================== =============== ===============
+setup at SS, worst                  -7.0 ps         -4.2 ps
+setup TNS                           -10 ps          -4 ps
+hold at FF, worst                   -8.4 ps         -39.6 ps
+=================================== =============== ===============
+
+The one setup miss is ``u_align.data_q[8]`` to ``u_align.row_g[150]``. The
+five hold misses are all from ``scan_in`` ports to the first flop of a chain
+(-39.6 ps on chain 103 at ``u_align.row_i[184]``, -32.5 ps on chain 104), the
+chain ends that the ECO's port-register step takes. No functional endpoint
+misses hold.
+
+What did not run
+----------------
+
+The session had to land before the ECO, so the ECO, finish stage, the top's
+sign-off, flat timing and the top's own checks did not run on this top. The
+stamps of this run go to the detailed route (``7-route-91f9ef02e5670ddb``)
+in the run's build folder.

@@ -24,6 +24,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 015-top-second-eco-round ECO round 2        -1084 -55,012 +6.5     0        0     --
 016-top-sram-pins        global route       -91   -4,013  -30.6    0        --    --
 017-top-g-pairs          detailed route     -7.0  -10     -8.4     0        0     --
+018-top-gate-clones      detailed route     -4.2  -4      -39.6    0        0     --
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -36,4 +37,7 @@ SRAMs. Its slack is timed as sign-off does, with ``scan_en`` and
 tree gives -31.7 ps (run 005). Run 011's DRC figure counts the router's
 markers; sign-off's deck found 3,212 V6 spacing markers in the grid.
 Run 017 also rebuilt the tile, which gave SIGNOFF PASS (setup +11.5 ps,
-hold +6.7 ps, 2,345 um2 of cells).
+hold +6.7 ps, 2,345 um2 of cells), and run 018 rebuilt it again with the same
+figures. Run 018 gives the ECO's extraction of the routed cloned top before
+any ECO, with the test controls free; its hold misses are all scan-in ports
+to the first flops of chains.

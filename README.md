@@ -26,10 +26,12 @@ the tile").
 - The tile `rgf_tile` (46.656 x 93.42 um) from that flow gives
   **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization), built
   twice from a clean folder in runs 017 and 018 with the same figures.
-- The top from that flow has been taken through global route with no
-  overflow (run 018). Its detailed route, ECO, finish stage and sign-off
-  have not completed, so no database of the committed flow's top has been
-  signed off yet.
+- The top from that flow was routed with no marker in run 018. Before any
+  ECO it reads -4.2 ps of setup on one endpoint, and its only hold misses
+  are scan-in ports to the first flops of chains (-39.6 ps), which the
+  ECO's port-register step takes. Its ECO, finish stage and sign-off have
+  not run yet, so no database of the committed flow's top has been signed
+  off.
 
 The top's figures below therefore still come from run 014 (flow commit
 `5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
@@ -121,6 +123,12 @@ beside the top's flow. In run 014 the ECO's route converged at its first
 attempt (78 minutes for the stage), finish took 4, the top's sign-off 31 (nine
 cores) and the own checks about 30 beside each other, about 4 hours
 50 minutes in all. No single `make signoff` call has yet run to its end.
+Run 018, on a slower build machine, took the tile to its views in 55
+minutes, its sign-off in 30 (four threads, beside the top's flow), the top
+from synthesis to detailed placement in 16, the clock tree in 5 and global
+route in 34 (eight threads), and detailed route 2 h 39 min (twelve threads,
+part of it beside a CI run). At that pace one `make signoff` call would take
+about eight hours with a single ECO route attempt.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
