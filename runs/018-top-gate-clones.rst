@@ -127,10 +127,36 @@ five hold misses are all from ``scan_in`` ports to the first flop of a chain
 chain ends that the ECO's port-register step takes. No functional endpoint
 misses hold.
 
+ECO repair
+----------
+
+The ECO stage was started on the routed top shortly before the session had
+to land, to read the size of its repair. Its timing before repair matched the
+figures above. With the mean clock arrival of the top's registers at 662 ps
+at SS, the port-register step found 73 input-packer registers 40 to 60 ps
+early (``inw_word``, ``beat_q`` and ``lower_q``) and gave each two delay
+buffers, and moved the clk reset synchronizer's output flop, 54.4 ps late,
+to a leaf about 3 ps from the mean. Eleven alignment registers on a leaf of
+the guidance gate's third copy read 90 to 97 ps of clock slew and moved to a
+nearer leaf, three others at 66 ps as well::
+
+    ECO: clk registers' mean arrival 662.0 ps at SS, 74 port registers moved
+    ECO: 14 registers moved to a nearer leaf
+    [INFO RSZ-0034] Found 189 slew violations.
+    [INFO RSZ-0032] Inserted 190 hold buffers.
+    ECO: 546 cells changed, 3079 cells beside them
+    ECO: 4857 nets rerouted
+
+That is nearly run 017's size (600 cells, 5,329 nets). The input packer's
+group now comes out early instead of the alignment's late, and its 146 delay
+buffers belong in the tree's balancing after the tree rather than in the
+ECO. The ECO's route attempt had just started at the stop, which ends it.
+
 What did not run
 ----------------
 
-The session had to land before the ECO, so the ECO, finish stage, the top's
-sign-off, flat timing and the top's own checks did not run on this top. The
+The session had to land before the ECO's route, so the ECO's result, the
+finish stage, the top's sign-off, flat timing and the top's own checks did
+not run on this top. The
 stamps of this run go to the detailed route (``7-route-91f9ef02e5670ddb``)
 in the run's build folder.
