@@ -201,3 +201,34 @@ foreach inst [$block getInsts] {
   incr strays
 }
 puts "ECO: $strays registers moved to a nearer leaf"
+
+# Leaf buffers left without a register
+# When every register of a leaf moves, its buffer drives a net that global route
+# gives no guide, and the detailed route stops on DRT-0222 at that buffer's
+# output (run record "Top: ECO route on the cloned top"). Such buffers are
+# removed, up the tree while a net is left with its driver alone, and the net
+# above is routed again.
+set clock_net_names [lsort -unique [lmap net $::eco_clock_nets {$net getName}]]
+set removed 0
+foreach name $clock_net_names {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
+    puts "ECO: clock buffer [$driver getName] drives no register after the moves and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend clock_net_names [$parent getName]
+    incr removed
+    set net $parent
+  }
+}
+set ::eco_clock_nets {}
+foreach name [lsort -unique $clock_net_names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend ::eco_clock_nets $net
+  }
+}
+puts "ECO: $removed clock buffers removed"
