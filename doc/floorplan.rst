@@ -216,6 +216,17 @@ flops that came out more than 20 ps early against the tiles' registers, and
 moves the register trunk as a whole. Every gate is an LVT ``ICGx2``, and
 clock wires are estimated on M5.
 
+The placement estimate misses where the clock nets will really run. On the
+routed top of run 018 the register trunk's east half came out about 20 ps
+later and its west half about 25 ps earlier than estimated, and the input
+packer's registers arrived 40 to 60 ps before the mean, beyond sign-off's
+port-register window. Global-route parasitics predict those offsets within
+6 ps (standard deviation), so ``flow/rgf_top/clock_rebalance.tcl`` repeats
+the padding after global route, in the stage's second repair round: any
+register tap more than 12 ps early against the tiles' registers, and then
+any clock gate, gets up to four buffers in front of it, and the new nets are
+routed incrementally (run record "Top: ECO route on the cloned top").
+
 ``pclk`` has a trunk of its own in the same script. Most of its registers
 sit with the APB bridge in the band's west end, far from the pin. Left to
 the tree builder, one net of nine of them spanned 174 um and broke the clock

@@ -46,7 +46,8 @@ TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top/clock_gate_clone.tcl \
 	flow/rgf_top/post_cts.tcl flow/rgf_top/scan_reorder.tcl \
 	flow/rgf_top/clock_split.tcl flow/common/clock_gates.tcl
-TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl
+TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl \
+	flow/rgf_top/clock_rebalance.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_port_clock.tcl \
 	flow/rgf_top/eco_route.tcl

@@ -11,6 +11,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 0
 
+source $::env(TOP_FLOW)/clock_rebalance.tcl
+
 # The stage clears SETUP_SLACK_MARGIN, so its repair ran with none. This round takes
 # the 20 ps of the clock tree stage.
 repair_design_helper
