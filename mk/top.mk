@@ -50,6 +50,7 @@ TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.
 	flow/rgf_top/clock_rebalance.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_port_clock.tcl \
+	flow/rgf_top/unrouted_nets.tcl \
 	flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 

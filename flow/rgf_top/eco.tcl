@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Incremental global route starts before the first change. In run record "Top:
+# ECO route on the cloned top" it started after the port-register step, and ten
+# nets between that step's delay buffers got no guide and stayed unrouted,
+# which the router does not count as a marker.
+remove_fillers
+global_route -start_incremental
+
 source $::env(TOP_FLOW)/eco_port_clock.tcl
 
 # Repair
@@ -51,8 +58,6 @@ source $::env(TOP_FLOW)/eco_port_clock.tcl
 # of the slices over the slew limit on nets that the incremental route took
 # through the congested strip. Flat timing reads the input stream's paths about
 # 15 ps worse than the top's sign-off, so setup gets 20 ps.
-remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 

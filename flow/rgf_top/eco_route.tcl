@@ -57,6 +57,7 @@ if {$::env(ECO_ATTEMPT) >= 4} {
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+source $::env(TOP_FLOW)/unrouted_nets.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
