@@ -25,6 +25,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 016-top-sram-pins        global route       -91   -4,013  -30.6    0        --    --
 017-top-g-pairs          detailed route     -7.0  -10     -8.4     0        0     --
 018-top-gate-clones      detailed route     -4.2  -4      -39.6    0        0     --
+019-top-eco-cloned       sign-off (FAIL)    -42   -153    +7.4     0        0     5,178
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -40,4 +41,5 @@ Run 017 also rebuilt the tile, which gave SIGNOFF PASS (setup +11.5 ps,
 hold +6.7 ps, 2,345 um2 of cells), and run 018 rebuilt it again with the same
 figures. Run 018 gives the ECO's extraction of the routed cloned top before
 any ECO, with the test controls free; its hold misses are all scan-in ports
-to the first flops of chains.
+to the first flops of chains. Run 019's sign-off failed on ten open nets that
+the ECO left without a route; its router count was 0.

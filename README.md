@@ -14,24 +14,27 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow was last changed at commit `2971e54`: clock gates whose registers
-spread over more than 80 um along the band are cloned before the top's tree
-is built, which takes the top's registers from 790-952 ps to 660-770 ps of
-insertion at SS (run record "Top: clock gates cloned along the band"). The
-commits before it turned the G pairs over, kept 16 ps more hold at the
-tile's inputs in its flow and gave the ECO its chain-end, stray-pin and
-margin steps (run record "Top: G pairs turned over, with hold margin inside
-the tile").
+The flow was last changed at commit `9ace82e`. Since run 017 the top's flow
+has changed in three ways: clock gates whose registers
+spread over more than 80 um along the band are cloned before the tree (commit
+`2971e54`, run record "Top: clock gates cloned along the band"), early clock
+groups are padded again on the global routes (commit `f582101`), and the ECO
+starts its incremental global route before its first change and fails on an
+unrouted net (commits `b4d56c0` and `9ace82e`, run record "Top: ECO route on
+the cloned top").
 
 - The tile `rgf_tile` (46.656 x 93.42 um) from that flow gives
   **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization), built
-  twice from a clean folder in runs 017 and 018 with the same figures.
-- The top from that flow was routed with no marker in run 018. Before any
-  ECO it reads -4.2 ps of setup on one endpoint, and its only hold misses
-  are scan-in ports to the first flops of chains (-39.6 ps), which the
-  ECO's port-register step takes. Its ECO, finish stage and sign-off have
-  not run yet, so no database of the committed flow's top has been signed
-  off.
+  twice from a clean folder in runs 017 and 018 with the same figures, and
+  signed off again in run 019.
+- The top with cloned gates (flow of commit `b4d56c0`) went through its ECO,
+  finish and sign-off in run 019. Sign-off gave **SIGNOFF FAIL**: ten nets
+  made by the ECO's port-register step had no route (fixed in `9ace82e`),
+  and the ECO's hold repair cost setup on three paths (-42.2 ps at SS, 9
+  endpoints). Against run 014, hold, capacitance and port-register skew pass
+  there, slew misses fall from 49 pins to 6 and clock slew from 67.4 to
+  63.9 ps. The padding on global routes (`f582101`) and the ECO fixes have
+  not been routed yet.
 
 The top's figures below therefore still come from run 014 (flow commit
 `5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
@@ -127,8 +130,11 @@ Run 018, on a slower build machine, took the tile to its views in 55
 minutes, its sign-off in 30 (four threads, beside the top's flow), the top
 from synthesis to detailed placement in 16, the clock tree in 5 and global
 route in 34 (eight threads), and detailed route 2 h 39 min (twelve threads,
-part of it beside a CI run). At that pace one `make signoff` call would take
-about eight hours with a single ECO route attempt.
+part of it beside a CI run). In run 019 the ECO's repair took 8 minutes, its
+route 2 h 24 min (twelve threads) and finish 8, and the top's sign-off about
+an hour (eight jobs, beside a detailed route at low priority). At that pace one
+`make signoff` call takes about eight and a half hours with a single ECO route
+attempt, more than the five hours it is meant to fit in.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
