@@ -201,9 +201,11 @@ same, then setup repair again               186          -19.8 ps   -43 ps
 ``-hold_margin 10 -setup_margin 60``        185          -12.6 ps   -13 ps
 =========================================== ============ ========== ========
 
-None of them keeps these paths positive, so the hold margin on input-port
-paths, which the ECO's reroute does not touch, is the next thing to change.
-It is not in the flow yet.
+The ECO with the incremental route started first (commit ``9ace82e``) repairs
+exactly as the run did (190 hold buffers, -57.1 ps). None of the variants
+keeps these paths positive, so the hold margin on input-port paths, which the
+ECO's reroute does not touch, is the next thing to change. It is not in the
+flow yet.
 
 The run wrote its figures as the top's row of ``runs/signoff.csv`` in the
 build's checkout; that row was not taken into the repository, which keeps run
