@@ -215,6 +215,7 @@ Not run on this database: flat timing, the own checks on the final netlists
 and the hand-off views, since the database has open nets. The README and
 ``signoff/pending`` keep run 014's figures.
 
-The global-route padding above was started through detailed route in a
-separate folder at low priority beside the sign-off; it had not finished at
-the end of the session.
+The padded global route was also started through detailed route in its
+separate folder, at low priority beside the sign-off. Its first iteration
+ended at 18,519 violations (run 018: 18,231). It was stopped at 70% of the
+second, because it could not finish within the session.
