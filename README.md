@@ -15,8 +15,8 @@ the read network and the interfaces.
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
 The flow was last changed at commit `9ace82e`. Since run 017 the top's flow
-has changed in three ways: clock gates whose registers
-spread over more than 80 um along the band are cloned before the tree (commit
+has changed in three ways: clock gates whose registers spread over more than
+80 um along the band are cloned before the tree (commit
 `2971e54`, run record "Top: clock gates cloned along the band"), early clock
 groups are padded again on the global routes (commit `f582101`), and the ECO
 starts its incremental global route before its first change and fails on an
@@ -33,8 +33,9 @@ the cloned top").
   and the ECO's hold repair cost setup on three paths (-42.2 ps at SS, 9
   endpoints). Against run 014, hold, capacitance and port-register skew pass
   there, slew misses fall from 49 pins to 6 and clock slew from 67.4 to
-  63.9 ps. The padding on global routes (`f582101`) and the ECO fixes have
-  not been routed yet.
+  63.9 ps. The padding on global routes (`f582101`) and the ECO's
+  incremental-route fix (`9ace82e`) have not been routed yet, and the ECO's
+  hold repair still costs setup on input-port paths.
 
 The top's figures below therefore still come from run 014 (flow commit
 `5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
