@@ -340,8 +340,8 @@ The top is built by ``mk/top.mk`` in stages, each stamped with a hash of its
 inputs, so a stage reruns when the content of its scripts changes. The tile's
 views count by the name of the tile's own stamp, which hashes everything they
 are built from, since in a fresh build they do not exist yet when make reads
-the rules. The stages run on eight threads, detailed routing and the ECO on
-twelve, with nothing else in the flow beside them.
+the rules. The stages run on eight threads and detailed routing on twelve,
+with nothing else in the flow beside it.
 
 ==================== ===========================================================
 target               does
@@ -358,43 +358,33 @@ top-finish           final database, netlist, SPEF, report and GDS
 top-picture-routed   ``doc/rgf_top_routed.png``
 ==================== ===========================================================
 
-The ECO stage (``flow/rgf_top/eco.tcl``) starts from the routed database
-each time. The routed wires are extracted first, in a session of their own
-(``flow/rgf_top/eco_extract.tcl``), because an extraction in the ECO's own
-session left wires that detailed routing no longer saw as routed. The ECO
-reads that extraction once for each corner, since a single read without a
-corner left the fast corner's hold a little off the per-corner figure.
-Sign-off holds every register on a port path, the first and last flop of
-every scan chain among them, to within 45.5 ps of the mean clock arrival of
-the top's registers. A port register more than 40 ps off that mean at SS
-first moves to a leaf clock net within 60 um whose registers sit nearer the
-mean, below the same clock gate or the same ungated trunk
-(``flow/rgf_top/eco_port_clock.tcl``). A late one without such a leaf takes
-its clock one buffer further up, and an early one gets a delay buffer in
-front of its clock pin. A register whose clock pin reads over 65 ps of slew
-moves to a nearer leaf or gets a buffer beside it. The 40 ps threshold leaves
-5.5 ps for the reroute; at 30 ps, 177 input-packer registers within the limit
-got a delay buffer each in run record "Top: G pairs turned over, with hold
-margin inside the tile".
+The ECO stage starts from the routed database each time and changes no wire.
+The routed wires are extracted first, in a session of their own
+(``flow/rgf_top/eco_extract.tcl``), and ``flow/rgf_top/eco_swap.tcl`` reads
+that extraction once for each corner, since a single read without a corner
+left the fast corner's hold a little off the per-corner figure. It then swaps
+cells between the kit's three threshold-voltage flavours, which share each
+cell's outline and pins, so that placement and wires stay as routed:
 
-The ECO then repairs slew and capacitance with a 20% margin, then setup with
-20 ps. Where a failing endpoint's net still reaches more than 80 um from its
-driver, the loads in the far half get a buffer of their own at their
-centroid (a few table-bus nets detour through the slice strip, and the
-resizer could not rebuffer them). Hold is repaired last, with a 10 ps
-margin. The margins cover what the ECO's own reroute takes back. Only new
-and resized cells are legalized, and they keep one free site on either side,
-so that the pins of the cells beside them stay reachable. The wires of every
-net whose pins were added, moved or resized, of every net of a cell beside
-such a cell, and of every net with a marker left by detailed routing are
-removed and routed again, and then the fill cells go back in. Detailed
-routing of the ECO runs in ``flow/rgf_top/eco_route.tcl``, in a session of
-its own for each attempt, from the repaired database. If an attempt stops on
-a pin without an access point (DRT-1231), the make rule adds that pin to a
-list, and the next attempt also routes again the nets of every cell within
-1 um of each listed pin. The fourth attempt routes every signal net again
-from its guides. The router did not recover from that stop inside one
-session: a full reroute there had stuck at 1,145 markers.
+- Setup, timed in sign-off's functional mode: the resizer's swap move alone
+  (``repair_timing -sequence vt_swap``), to 10 ps of margin.
+- Slew: the driver of each data pin over its limit takes the next faster
+  flavour, as long as its output keeps 5 ps of hold. Clock drivers keep
+  theirs, since a faster one would move its registers' arrival.
+- Hold, timed with the test controls free so that shift paths count: on each
+  path within 5 ps of failing, walked from its endpoint back to the
+  launching register, the first cell whose output has more than 30 ps of
+  setup takes the next slower flavour. The swap stays if that output still
+  has 10 ps of setup and the endpoint's hold improved. The search repeats up
+  to eight times.
+
+A buffer would need a place and wires. The ECO of run record "Top: ECO route
+on the cloned top" added 546 cells and rerouted 4,857 nets, and its detailed
+route still went over every net of the die, in as long as the route stage
+took (2 h 24 min), and its hold buffers cost setup on paths that had met.
+Misses out of a swap's reach (port-register skew, clock slew, hold beyond a
+few ps) are therefore left to the tree and to the global-route stage, which
+pads early clock groups on the global routes.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

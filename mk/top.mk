@@ -49,9 +49,7 @@ TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl \
 	flow/rgf_top/clock_rebalance.tcl
 TOP_ROUTE_INPUTS =
-TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco.tcl flow/rgf_top/eco_port_clock.tcl \
-	flow/rgf_top/unrouted_nets.tcl \
-	flow/rgf_top/eco_route.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))
@@ -130,26 +128,12 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
-# Timing ECO on the routed database, which rewrites 5_route.odb. Its detailed
-# route passes over the whole die, so it takes twelve threads; nothing else
-# runs beside it in the flow. A route attempt that stops on a pin without an
-# access point (DRT-1231) adds that pin to the list that the next attempt
-# clears around; the fourth attempt routes every signal net again.
-TOP_LOGS = $(TOP_WORK)/logs/asap7/rgf_top/$(TOP_VARIANT)
-TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
-
+# Timing ECO on the routed database, which rewrites 5_route.odb. It only
+# swaps cells between threshold-voltage flavours, so the wires stay as routed.
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	rm -f $(TOP_UNREACHABLE)
-	for attempt in 1 2 3 4; do \
-	  if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
-	  grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f3 \
-	    >> $(TOP_UNREACHABLE) || exit 1; \
-	  [ $$attempt -lt 4 ] || exit 1; \
-	done
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	touch $@
 
 $(TOP_FINISH_STAMP): $(TOP_ECO_STAMP)

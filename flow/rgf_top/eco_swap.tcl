@@ -1,0 +1,176 @@
+# Timing ECO on the routed top by threshold-voltage swaps
+
+# The three flavours of a cell share its outline and pins, so a swap leaves
+# the placement and every wire as routed. Unlike a buffer, it needs no second
+# detailed route, which on this top takes as long as the first.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Routed parasitics, extracted by eco_extract.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+}
+
+proc report_slacks {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 0
+  puts "max slew violations [sta::max_slew_violation_count]"
+}
+
+# The resizer marks the nets of a swapped cell for the global router, which
+# crashes unless an incremental route is open. No net changes, so it is never
+# closed.
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem suffix]} {
+    return [list $stem $suffix]
+  }
+  return {}
+}
+
+proc swap {inst suffix} {
+  lassign [flavour [get_property $inst ref_name]] stem
+  set master [[ord::get_db] findMaster $stem$suffix]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  [sta::sta_to_db_inst $inst] swapMaster $master
+  return 1
+}
+
+proc output_pin {inst} {
+  return [lindex [get_pins -of_objects $inst -filter "direction==output"] 0]
+}
+
+# Setup, in the functional mode that sign-off times. The test controls stay
+# free in the flow's constraints, where a scan-enable path that sign-off does
+# not time would take the swaps.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_slacks before
+repair_timing -setup -sequence vt_swap -setup_margin 10 -verbose
+
+# Slew
+# The driver of each data pin over its limit takes the next faster flavour,
+# while its own output keeps hold. Clock drivers keep theirs, since a faster
+# one would move its registers' arrival.
+set hold_margin 5
+set faster [dict create R L L SL]
+with_output_to_variable text {
+  report_check_types -max_slew -violators
+}
+set slew_pins {}
+foreach line [split $text "\n"] {
+  if {[string match "*VIOLATED*" $line]} {
+    lappend slew_pins [lindex $line 0]
+  }
+}
+set slew_swaps 0
+foreach name [lsort -unique $slew_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
+  set inst [get_cells -of_objects $driver]
+  lassign [flavour [get_property $inst ref_name]] stem suffix
+  if {![dict exists $faster $suffix]} continue
+  set old $suffix
+  if {![swap $inst [dict get $faster $suffix]]} continue
+  if {[get_property $driver slack_min] < $hold_margin} {
+    swap $inst $old
+    continue
+  }
+  incr slew_swaps
+}
+puts "ECO: $slew_swaps drivers swapped for slew"
+
+# Hold
+# A cell on a short path takes the next slower flavour while its output keeps
+# setup margin. Cells nearest the endpoint go first, since fewer other paths
+# pass through them. Hold is timed with the test controls free, so that scan
+# shift paths are included.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set slower [dict create SL L L R]
+set setup_guard 30
+set setup_margin 10
+set hold_swaps 0
+# A timing update after a swap frees the path objects of the search, so each
+# path is looked up again and read into names before anything changes.
+proc hold_candidates {endpoint} {
+  set path_end [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1]
+  set names {}
+  if {$path_end eq ""} {
+    return $names
+  }
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+      continue
+    }
+    # The walk ends at the launching register, tile or SRAM, before its clock
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_* $master]} {
+      break
+    }
+    lappend names [get_full_name $pin]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+      break
+    }
+  }
+  return $names
+}
+
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  if {[llength $endpoints] == 0} break
+  set swaps 0
+  foreach endpoint $endpoints {
+    if {[get_property $endpoint slack_min] >= $hold_margin} continue
+    foreach name [hold_candidates $endpoint] {
+      set pin [get_pins $name]
+      set inst [get_cells -of_objects $pin]
+      lassign [flavour [get_property $inst ref_name]] stem suffix
+      if {![dict exists $slower $suffix] || [get_property $pin slack_max] < $setup_guard} continue
+      set before [get_property $endpoint slack_min]
+      swap $inst [dict get $slower $suffix]
+      if {[get_property $pin slack_max] < $setup_margin || [get_property $endpoint slack_min] <= $before} {
+        swap $inst $suffix
+        continue
+      }
+      incr swaps
+      break
+    }
+  }
+  puts "ECO: hold pass $pass, [llength $endpoints] endpoints, $swaps cells swapped"
+  incr hold_swaps $swaps
+  if {$swaps == 0} break
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_slacks "after swaps"
+
+# Changed cells
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts "ECO: [$inst getName] [dict get $masters [$inst getName]] -> $master"
+    incr count
+  }
+}
+puts "ECO: $count cells swapped"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
