@@ -49,7 +49,7 @@ TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl \
 	flow/rgf_top/clock_rebalance.tcl
 TOP_ROUTE_INPUTS =
-TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))

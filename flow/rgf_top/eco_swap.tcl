@@ -8,7 +8,6 @@ load_design 5_route_routed.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 
 # Routed parasitics, extracted by eco_extract.tcl
 foreach corner $::env(CORNERS) {
@@ -23,9 +22,11 @@ proc report_slacks {label} {
   puts "max slew violations [sta::max_slew_violation_count]"
 }
 
-# The resizer marks the nets of a swapped cell for the global router, which
-# crashes unless an incremental route is open. No net changes, so it is never
-# closed.
+# A swap marks the cell's nets for the global router, which crashes unless an
+# incremental route is open. The route is never closed, and no command that
+# updates the global routes may run here: the resizer's repair_timing does, and
+# in run record "Top: threshold-voltage ECO on the padded route" it removed the
+# wires of 13 nets around the cells that it swapped or tried.
 global_route -start_incremental
 
 set block [ord::get_db_block]
@@ -33,6 +34,12 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+set faster [dict create R L L SL]
+set slower [dict create SL L L R]
+set setup_margin 10
+set hold_margin 5
+set setup_guard 30
 
 proc flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem suffix]} {
@@ -51,23 +58,75 @@ proc swap {inst suffix} {
   return 1
 }
 
-proc output_pin {inst} {
-  return [lindex [get_pins -of_objects $inst -filter "direction==output"] 0]
+# Output pins of the standard cells on the worst path to an endpoint, from the
+# endpoint back to the launching register. A timing update after a swap frees
+# the search's path objects, so the path is read into names before any change.
+proc path_outputs {endpoint delay} {
+  set path_end [find_timing_paths -to $endpoint -path_delay $delay -endpoint_path_count 1]
+  set names {}
+  if {$path_end eq ""} {
+    return $names
+  }
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+      continue
+    }
+    set master [get_property $inst ref_name]
+    if {![string match *_ASAP7_75t_* $master]} {
+      break
+    }
+    lappend names [get_full_name $pin]
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
+      break
+    }
+  }
+  return $names
+}
+
+proc failing_endpoints {delay margin} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  return $endpoints
 }
 
 # Setup, in the functional mode that sign-off times. The test controls stay
 # free in the flow's constraints, where a scan-enable path that sign-off does
-# not time would take the swaps.
+# not time would take the swaps. Each cell of a failing path, from the endpoint
+# back, takes the next faster flavour if the endpoint gains and its output
+# keeps hold, until the endpoint has its margin.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_slacks before
-repair_timing -setup -sequence vt_swap -setup_margin 10 -verbose
+set setup_swaps 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set endpoints [failing_endpoints max $setup_margin]
+  set swaps 0
+  foreach endpoint $endpoints {
+    foreach name [path_outputs $endpoint max] {
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+      set pin [get_pins $name]
+      set inst [get_cells -of_objects $pin]
+      lassign [flavour [get_property $inst ref_name]] stem suffix
+      if {![dict exists $faster $suffix]} continue
+      set before [get_property $endpoint slack_max]
+      swap $inst [dict get $faster $suffix]
+      if {[get_property $endpoint slack_max] <= $before || [get_property $pin slack_min] < $hold_margin} {
+        swap $inst $suffix
+        continue
+      }
+      incr swaps
+    }
+  }
+  puts "ECO: setup pass $pass, [llength $endpoints] endpoints, $swaps cells swapped"
+  incr setup_swaps $swaps
+  if {$swaps == 0} break
+}
 
 # Slew
 # The driver of each data pin over its limit takes the next faster flavour,
 # while its own output keeps hold. Clock drivers keep theirs, since a faster
 # one would move its registers' arrival.
-set hold_margin 5
-set faster [dict create R L L SL]
 with_output_to_variable text {
   report_check_types -max_slew -violators
 }
@@ -86,10 +145,9 @@ foreach name [lsort -unique $slew_pins] {
   set inst [get_cells -of_objects $driver]
   lassign [flavour [get_property $inst ref_name]] stem suffix
   if {![dict exists $faster $suffix]} continue
-  set old $suffix
-  if {![swap $inst [dict get $faster $suffix]]} continue
+  swap $inst [dict get $faster $suffix]
   if {[get_property $driver slack_min] < $hold_margin} {
-    swap $inst $old
+    swap $inst $suffix
     continue
   }
   incr slew_swaps
@@ -102,45 +160,13 @@ puts "ECO: $slew_swaps drivers swapped for slew"
 # pass through them. Hold is timed with the test controls free, so that scan
 # shift paths are included.
 unset_case_analysis [get_ports {scan_en test_mode}]
-set slower [dict create SL L L R]
-set setup_guard 30
-set setup_margin 10
 set hold_swaps 0
-# A timing update after a swap frees the path objects of the search, so each
-# path is looked up again and read into names before anything changes.
-proc hold_candidates {endpoint} {
-  set path_end [find_timing_paths -to $endpoint -path_delay min -endpoint_path_count 1]
-  set names {}
-  if {$path_end eq ""} {
-    return $names
-  }
-  foreach pin [lrange [[$path_end path] pins] 1 end] {
-    if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
-      continue
-    }
-    # The walk ends at the launching register, tile or SRAM, before its clock
-    set master [get_property $inst ref_name]
-    if {![string match *_ASAP7_75t_* $master]} {
-      break
-    }
-    lappend names [get_full_name $pin]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL|ASYNC)} $master]} {
-      break
-    }
-  }
-  return $names
-}
-
 for {set pass 1} {$pass <= 8} {incr pass} {
-  set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path_end endpoint]
-  }
-  if {[llength $endpoints] == 0} break
+  set endpoints [failing_endpoints min $hold_margin]
   set swaps 0
   foreach endpoint $endpoints {
     if {[get_property $endpoint slack_min] >= $hold_margin} continue
-    foreach name [hold_candidates $endpoint] {
+    foreach name [path_outputs $endpoint min] {
       set pin [get_pins $name]
       set inst [get_cells -of_objects $pin]
       lassign [flavour [get_property $inst ref_name]] stem suffix
@@ -172,5 +198,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $count cells swapped"
+
+source $::env(TOP_FLOW)/routed_nets.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
