@@ -14,9 +14,9 @@ interface".
 The block is not signed off yet. Both levels are built on the outlines that
 the specification's goals allow (see "Outline"). The tile gives SIGNOFF
 PASS there (run record "Tile: the 58% outline", repeated to the last digit
-in run record "Top: clock nets split, chains by clock leaf"). The top's
-figures and misses are those of the latter run record, with every miss in
-``signoff/pending``. A figure given with an earlier run record was measured
+in run records "Top: clock nets split, chains by clock leaf" and "Top:
+threshold-voltage ECO on the padded route"). The top's figures and misses
+are those of the latter run record, with every miss in ``signoff/pending``. A figure given with an earlier run record was measured
 on the first, larger outline and is marked so where it still stands.
 
 Outline
@@ -100,7 +100,7 @@ the top and 0.8% to the tile, with every SRAM taken at 3 mW:
 ========== ========= ================================== =======================================================
 level      share     measured                           run record
 ========== ========= ================================== =======================================================
-rgf_top    2.2%      1.33% on VDD (9.3 mV)              "Top: clock nets split, chains by clock leaf"
+rgf_top    2.2%      1.21% on VDD (8.5 mV)              "Top: threshold-voltage ECO on the padded route"
 rgf_tile   0.8%      0.33% (2.3 mV)                     "Tile: the 58% outline"
 ========== ========= ================================== =======================================================
 
@@ -129,8 +129,8 @@ views. ``pclk`` has a small tree of its own.
      - 260 ps (skew 43 ps)
      - "Tile: the 58% outline"
    * - top's ``clk`` pin to its own registers, mean
-     - 672 ps (511 at TT, 420 at FF)
-     - "Top: clock nets split, chains by clock leaf"
+     - 619 ps (471 at TT, 387 at FF)
+     - "Top: threshold-voltage ECO on the padded route"
    * - top's ``clk`` pin to the latest register, in the top's views
      - 894 ps (701 at TT, 589 at FF)
      - same (``make handoff``)
@@ -349,17 +349,17 @@ sustained ``workload`` run (four frame tiles back to back), and idle is the
      - value
      - run record
    * - standard cells at full load, tiles and top
-     - 151.1 mW
-     - "Top: clock nets split, chains by clock leaf" (``make power-ratio``)
+     - 150.3 mW
+     - "Top: threshold-voltage ECO on the padded route" (``make power-ratio``)
    * - standard cells in idle
-     - 7.57 mW
+     - 7.05 mW
      - same
    * - idle against full load (the specification's at most 15%)
-     - 5.01%
+     - 4.69%
      - same
    * - whole block at full load, as sign-off counts it
-     - 188.3 mW
-     - "Top: clock nets split, chains by clock leaf" (sign-off)
+     - 187.6 mW
+     - "Top: threshold-voltage ECO on the padded route" (sign-off)
    * - one tile at full load
      - 7.05 mW
      - "Tile: the 58% outline"
@@ -380,8 +380,8 @@ Whatever depends on its timing, power or layout is an estimate:
   that view.
 - The hold buffers in front of the SRAM inputs were sized against its
   typical hold times.
-- Each SRAM is taken at 3 mW, so the top's 188.3 mW and its 1.33% IR drop
-  are estimates (run record "Top: clock nets split, chains by clock leaf").
+- Each SRAM is taken at 3 mW, so the top's 187.6 mW and its 1.21% IR drop
+  are estimates (run record "Top: threshold-voltage ECO on the padded route").
 - The SRAM has no layout, and DRC and LVS of the top (both clean, same run
   record) saw none of it.
 
@@ -389,8 +389,8 @@ Open items
 ----------
 
 The top's misses stand in ``signoff/pending`` with their figures. Each was
-found by sign-off of the top on the database of run record "Top: clock nets
-split, chains by clock leaf":
+found by sign-off of the top on the database of run record "Top:
+threshold-voltage ECO on the padded route":
 
 .. list-table::
    :header-rows: 1
@@ -399,22 +399,22 @@ split, chains by clock leaf":
    * - item
      - figure against limit
      - where and why
-   * - setup and hold
-     - setup -9.4 ps at SS on 10 endpoints, hold -6.2 ps at FF on 1
-       endpoint
-     - The setup misses are input paths from ``s_axis_tlast`` into the input
-       packer, the hold miss an alignment register.
-   * - slew and capacitance
-     - up to 0.63 ns on 49 pins (at most 0.32 ns) and 30.9 fF on 1 pin
-       (at most 23.0 fF)
-     - the network slices' window inputs and their repair buffers, on nets
-       that detour around the congested south strip of the band under the
-       G0 pair
+   * - hold
+     - -16.9 ps at SS and -4.9 ps at TT on 2 endpoints (setup +10.3 ps,
+       hold at FF +1.4 ps)
+     - ``scan_in[103]`` and ``scan_in[104]`` reach the first flop of their
+       chain with no cell between, after the scan reorder removed the
+       buffers that placement had put there
+   * - slew and port buffers
+     - up to 0.346 ns on 8 pins (at most 0.32 ns), 2 ports without a buffer
+     - data pins that the ECO's driver swaps did not bring under the limit
+       (the worst a scan input of the alignment), and the same two scan-in
+       ports
    * - clocks
-     - port-register skew 73.7 ps at 4 of 238 registers (at most 45.5 ps),
-       clock slew 67.4 ps at TT on 1 pin (at most 60 ps)
-     - the skew at the first flop of scan chain 103, which counts as a port
-       register through ``scan_in[103]``
+     - port-register skew 52.0 ps at 1 of 239 registers (at most 45.5 ps),
+       clock slew 91.5 ps at TT on 14 pins (at most 60 ps)
+     - the clk reset synchronizer's output flop, late on its leaf, and one
+       alignment leaf whose flops sit far from its buffer
 
 Flat timing of the whole hierarchy on the same netlists (``make
 flat-timing``) reads setup -24.3 ps at SS, 15 ps below the top's sign-off on

@@ -26,6 +26,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 017-top-g-pairs          detailed route     -7.0  -10     -8.4     0        0     --
 018-top-gate-clones      detailed route     -4.2  -4      -39.6    0        0     --
 019-top-eco-cloned       sign-off (FAIL)    -42   -153    +7.4     0        0     5,178
+020-top-vt-eco           sign-off (OPEN)    0     0       +1.4     0        0     5,140
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -43,3 +44,6 @@ figures. Run 018 gives the ECO's extraction of the routed cloned top before
 any ECO, with the test controls free; its hold misses are all scan-in ports
 to the first flops of chains. Run 019's sign-off failed on ten open nets that
 the ECO left without a route; its router count was 0.
+Run 020's hold misses are at SS and TT (-16.9 and -4.9 ps, two scan inputs
+with no cell before their first flop); its ECO swaps threshold-voltage
+flavours only, so its router count is that of the route stage.

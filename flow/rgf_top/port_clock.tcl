@@ -20,10 +20,13 @@
 # pin reads over 65 ps at SS moves to the nearest leaf below the same gate that
 # arrives within 15 ps of its own, or gets a buffer beside it.
 #
-# The resizer needs the estimate again after the moves before it inserts a
-# buffer (EST-0104 otherwise).
+# Every buffer goes in before the first move. The resizer stopped with EST-0104
+# (inconsistent parasitics state) on a buffer inserted after a move, even with
+# the estimate made again in between.
 set block [ord::get_db_block]
-set ::port_clock_nets {}
+set buffers {}
+set moves {}
+set handled {}
 
 # Late arrival at the slow corner, the worst of the session's corners
 proc late_arrival {pin} {
@@ -84,7 +87,6 @@ foreach {ports delay} {{m_axis_t* s_axis_tready} max {scan_out[*]} min} {
 }
 
 set moved 0
-set delayed 0
 foreach name [dict keys $port_registers] {
   # The database keeps the netlist's escaped brackets
   set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
@@ -132,16 +134,12 @@ foreach name [dict keys $port_registers] {
     }
   }
   if {$best eq "NULL" && $arrival < $mean} {
-    set buffers [expr {max(1, round(($off - 10.0) / 20.0))}]
-    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-    set load [get_pins "$name/CLK"]
-    for {set buffer 0} {$buffer < $buffers} {incr buffer} {
-      estimate_parasitics -global_routing
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $load] -load_pins $load \
-        -location $location -buffer_name port_clock_delay_$delayed -net_name port_clock_delay_net_$delayed
-      incr delayed
+    set count [expr {max(1, round(($off - 10.0) / 20.0))}]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      lappend buffers [list "$name/CLK" BUFx2_ASAP7_75t_R $x $y port_clock_delay]
     }
-    puts [format "Port clock: port register %s %+.1f ps off the mean gets %d delay buffers" $name [expr {$arrival - $mean}] $buffers]
+    puts [format "Port clock: port register %s %+.1f ps off the mean gets %d delay buffers" $name [expr {$arrival - $mean}] $count]
+    dict set handled $inst 1
     incr moved
     continue
   }
@@ -151,9 +149,8 @@ foreach name [dict keys $port_registers] {
   }
   puts [format "Port clock: port register %s %+.1f ps off the mean moves from %s to %s (about %+.1f ps)" \
     $name [expr {$arrival - $mean}] [$net getName] [$best getName] $best_off]
-  lappend ::port_clock_nets $net $best
-  $clock_pin disconnect
-  $clock_pin connect $best
+  lappend moves [list $clock_pin $best]
+  dict set handled $inst 1
   incr moved
 }
 puts [format "Port clock: clk registers' mean arrival %.1f ps at SS, %d port registers moved" $mean $moved]
@@ -162,7 +159,7 @@ puts [format "Port clock: clk registers' mean arrival %.1f ps at SS, %d port reg
 set strays 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[string map {\\ {}} [$inst getName]] in $pclk_registers} continue
+  if {[string map {\\ {}} [$inst getName]] in $pclk_registers || [dict exists $handled $inst]} continue
   set pin [get_pins "[$inst getName]/CLK"]
   if {[get_property $pin slew_max_rise] <= 65.0} continue
 
@@ -192,30 +189,42 @@ foreach inst [$block getInsts] {
   # its short wire from the end of the long one.
   if {$best eq "NULL"} {
     puts [format "Port clock: register %s reads %.1f ps of clock slew, gets a buffer" [$inst getName] [get_property $pin slew_max_rise]]
-    estimate_parasitics -global_routing
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name port_clock_repeater_$strays -net_name port_clock_repeater_net_$strays
+    lappend buffers [list [get_full_name $pin] BUFx4_ASAP7_75t_R $x $y port_clock_repeater]
     incr strays
     continue
   }
   puts [format "Port clock: register %s reads %.1f ps of clock slew, moves from %s to %s %.1f um away" \
     [$inst getName] [get_property $pin slew_max_rise] [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
-  lappend ::port_clock_nets $net $best
-  $clock_pin disconnect
-  $clock_pin connect $best
+  lappend moves [list $clock_pin $best]
   incr strays
 }
 puts "Port clock: $strays registers moved to a nearer leaf"
+
+# Buffers, then moves
+set count 0
+foreach buffer $buffers {
+  lassign $buffer pin cell x y prefix
+  set load [get_pins $pin]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+  incr count
+}
+set clock_net_names {}
+foreach move $moves {
+  lassign $move clock_pin net
+  lappend clock_net_names [[$clock_pin getNet] getName] [$net getName]
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
 
 # Leaf buffers left without a register
 # When every register of a leaf moves, its buffer drives a net that global route
 # gives no guide, and detailed routing stops on DRT-0222 at that buffer's output
 # (run record "Top: ECO route on the cloned top"). Such buffers are removed, up
 # the tree while a net is left with its driver alone.
-set clock_net_names [lsort -unique [lmap net $::port_clock_nets {$net getName}]]
 set removed 0
-foreach name $clock_net_names {
+foreach name [lsort -unique $clock_net_names] {
   set net [$block findNet $name]
   while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [[lindex [$net getITerms] 0] getInst]

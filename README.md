@@ -14,38 +14,29 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow was last changed at commit `9ace82e`. Since run 017 the top's flow
-has changed in three ways: clock gates whose registers spread over more than
-80 um along the band are cloned before the tree (commit
-`2971e54`, run record "Top: clock gates cloned along the band"), early clock
-groups are padded again on the global routes (commit `f582101`), and the ECO
-starts its incremental global route before its first change and fails on an
-unrouted net (commits `b4d56c0` and `9ace82e`, run record "Top: ECO route on
-the cloned top").
+The flow was last changed at commit `05c07a6`. The figures below come from
+run 020 (run record "Top: threshold-voltage ECO on the padded route"), whose
+top was built with the flow of commit `57b25fd` from run 018's tile and
+clock tree: the global route with early clock groups padded (commit
+`f582101`), detailed route, and an ECO that only swaps cells between
+threshold-voltage flavours, so that no second detailed route is needed
+(commits `613910f` and `57b25fd`).
 
-- The tile `rgf_tile` (46.656 x 93.42 um) from that flow gives
-  **SIGNOFF PASS** (setup +11.5 ps, hold +6.7 ps, 58.4% utilization), built
-  twice from a clean folder in runs 017 and 018 with the same figures, and
-  signed off again in run 019.
-- The top with cloned gates (flow of commit `b4d56c0`) went through its ECO,
-  finish and sign-off in run 019. Sign-off gave **SIGNOFF FAIL**: ten nets
-  made by the ECO's port-register step had no route (fixed in `9ace82e`),
-  and the ECO's hold repair cost setup on three paths (-42.2 ps at SS, 9
-  endpoints). Against run 014, hold, capacitance and port-register skew pass
-  there, slew misses fall from 49 pins to 6 and clock slew from 67.4 to
-  63.9 ps. The padding on global routes (`f582101`) and the ECO's
-  incremental-route fix (`9ace82e`) have not been routed yet, and the ECO's
-  hold repair still costs setup on input-port paths.
-
-The top's figures below therefore still come from run 014 (flow commit
-`5c4bf5f`, run record "Top: clock nets split, chains by clock leaf"), whose
-sign-off gave **SIGNOFF OPEN** with 26 checks passing (IR 1.33%, DRC, LVS,
-routing, equivalence, gate-level simulation among them) and three open: setup
--9.4 ps on 10 endpoints and hold -6.2 ps on one alignment register, slew on 49
-pins and one capacitance miss, and port-register skew 73.7 ps with one clock
-pin at 67 ps at TT. Every miss stands in `signoff/pending` with its figure.
-Run 014's top was built on run 014's tile, whose sign-off also passed
-(setup +25.3 ps, hold +4.1 ps).
+- The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
+  +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
+  in runs 017 and 018 with the same figures, and signed off again in run 020.
+- The top's sign-off in run 020 gave **SIGNOFF OPEN** with 26 checks passing. Setup, DRC, LVS, routing,
+  parasitics, IR drop (1.21% on VDD) and the gate-level simulations pass. Open:
+  hold -16.9 ps at SS on the two scan inputs (`scan_in[103]`, `scan_in[104]`)
+  that reach their first flop with no buffer, which also fails the port
+  buffer check; slew on 8 pins up to 0.346 ns; port-register skew 52.0 ps at
+  the clk reset synchronizer's output flop (limit 45.5); and clock slew
+  91.5 ps at TT on 14 pins. Every miss stands in `signoff/pending`.
+- Commit `05c07a6` is aimed at the first three of these: it keeps a buffer
+  on every scan-in port through the scan reorder, and moves late port
+  registers and clock pins with a slow edge to other leaves on the global
+  routes, before detailed routing. It has been tried through the clock tree
+  and global route only, in a separate folder, and not routed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -61,26 +52,26 @@ Run 014's top was built on run 014's tile, whose sign-off also passed
 | tile clock | balanced tree behind the root gate | 263 to 305 ps at SS, skew 42.5 ps | `make tile-clock-report`, 017 |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
-| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 014 |
-| top global route | no overflow | 0 overflow, 789,426 um | Top: clock nets split, 014 |
-| top detailed route | no marker | 0 router markers, before and after the ECO | 014 |
-| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | -9.4 ps, 10 endpoints (pending) | top sign-off, 014 |
-| top hold at FF, routed | 8 ps uncertainty | -6.2 ps, 1 endpoint (pending) | top sign-off, 014 |
-| top shift mode at SS | 10 ns | +5.03 ns | top sign-off, 014 |
-| top slew, capacitance | Liberty limits | 49 slew misses up to 0.63 ns, 1 capacitance miss of 30.9 fF (pending) | top sign-off, 014 |
-| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 73.7 ps on 4 of 238, one clock pin at 67.4 ps (pending); mean arrival 672 ps at SS | top sign-off, 014 |
-| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 014 |
-| top static IR drop | 2.2% | 1.33% on VDD | top sign-off, 014 |
+| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 020 |
+| top global route | no overflow | 0 overflow, 744,765 um | 020 |
+| top detailed route | no marker | 0 router markers; the ECO changes no wire | 020 |
+| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +10.3 ps | top sign-off, 020 |
+| top hold, routed | 8 ps uncertainty, at every corner | +1.4 ps at FF; -16.9 ps at SS and -4.9 ps at TT on 2 scan-in paths (pending) | top sign-off, 020 |
+| top shift mode at SS | 10 ns | +4.98 ns | top sign-off, 020 |
+| top slew, capacitance | Liberty limits, a buffer at every port | 8 slew misses up to 0.346 ns, capacitance met, 2 scan-in ports without a buffer (pending) | top sign-off, 020 |
+| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 52.0 ps on 1 of 239, 14 clock pins over 60 ps up to 91.5 ps (pending); mean arrival 619 ps at SS | top sign-off, 020 |
+| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 020 |
+| top static IR drop | 2.2% | 1.21% on VDD, 0.94% on VSS | top sign-off, 020 |
 | flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -24.3 ps at SS (14 top endpoints), hold -6.6 ps at FF (225 endpoints at tile input registers, 1 in the top); shift setup +5.03 ns (pending) | `make flat-timing`, 014 |
-| SLVT share | at most 32% | 10.4% | `make cells-share`, 014 |
-| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 014 |
-| idle power ratio | at most 15% | 5.01% (7.57 mW idle, 151.1 mW full load) | `make power-ratio`, 014 |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 014 |
+| SLVT share | at most 32% | 10.33% | `make cells-share`, 020 |
+| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 020 |
+| idle power ratio | at most 15% | 4.69% (7.05 mW idle, 150.3 mW full load) | `make power-ratio`, 020 |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 020 |
 | four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-Run 014 is this session's rebuild; its figures come from the databases of
-commit `5c4bf5f`. The top has 33,817 cells of its own in its final
-netlist and the whole design 306,841, against the plan's estimate of
+Run 020's figures come from the databases built with the flow of commit
+`57b25fd` (its tile and clock tree from run 018). The top has 32,077 cells of
+its own in its final netlist and the whole design 309,805, against the plan's estimate of
 370,000 (run record "Cell counts and the tile count").
 
 ## Building and testing
@@ -111,7 +102,7 @@ beside its sign-off. It takes hours and is not part of CI.
 `make handoff` copies the hand-off views of both levels (GDS, netlist, SPEF,
 SDC, LEF, Liberty per corner) into `build/handoff`.
 
-The hand-off views of run 014 (databases of commit `5c4bf5f`) are built by
+The hand-off views of run 020 (flow of commit `57b25fd`) are built by
 `make handoff` into `build/handoff/rgf_tile` and `build/handoff/rgf_top`:
 GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session,
 propagated clocks, no port drivers; the top's typical view reads the SRAM's
@@ -133,9 +124,12 @@ from synthesis to detailed placement in 16, the clock tree in 5 and global
 route in 34 (eight threads), and detailed route 2 h 39 min (twelve threads,
 part of it beside a CI run). In run 019 the ECO's repair took 8 minutes, its
 route 2 h 24 min (twelve threads) and finish 8, and the top's sign-off about
-an hour (eight jobs, beside a detailed route at low priority). At that pace one
-`make signoff` call takes about eight and a half hours with a single ECO route
-attempt, more than the five hours it is meant to fit in.
+an hour (eight jobs, beside a detailed route at low priority). In run 020
+detailed route took 2 h 34 min (twelve threads), the ECO, which now only
+swaps threshold-voltage flavours, about 2.5 minutes, finish 8 and the top's
+sign-off 61 (eight jobs, beside a global-route trial and a CI run). With no
+second detailed route, one `make signoff` call comes to about 5 h 45 min at
+this pace, still more than the five hours it is meant to fit in.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
