@@ -132,7 +132,7 @@ views. ``pclk`` has a small tree of its own.
      - 619 ps (471 at TT, 387 at FF)
      - "Top: threshold-voltage ECO on the padded route"
    * - top's ``clk`` pin to the latest register, in the top's views
-     - 894 ps (701 at TT, 589 at FF)
+     - 716 ps (548 at TT, 451 at FF)
      - same (``make handoff``)
 
 The mean is sign-off's figure on the routed top, with extracted parasitics.
@@ -329,8 +329,8 @@ top's measured arrival. The functional file holds ``scan_en`` and
 and the timing that was signed off is read that way. Without it the two are
 free, as in the flow, and ``6_final.sdc`` is that reading.
 
-``make handoff`` ran on the databases of run record "Top: clock nets split,
-chains by clock leaf" and wrote every view above. The views have not been
+``make handoff`` ran on the databases of run record "Top: threshold-voltage
+ECO on the padded route" and wrote every view above. The views have not been
 read back by a chip flow.
 
 Power
@@ -417,9 +417,9 @@ threshold-voltage ECO on the padded route":
        alignment leaf whose flops sit far from its buffer
 
 Flat timing of the whole hierarchy on the same netlists (``make
-flat-timing``) reads setup -24.3 ps at SS, 15 ps below the top's sign-off on
-the same input-packer path, and hold -6.6 ps at FF on 225 endpoints inside
-the tiles, their input registers fed by the slices, which the top's
-sign-off through the tiles' views does not see. It stands in
-``signoff/pending`` as well.
+flat-timing``) reads setup -3.9 ps at SS on 2 endpoints, from the late clk
+reset synchronizer's output flop to the input-valid register of tile 13,
+which the top's sign-off through the tiles' views reads as met, and hold
+-2.4 ps at FF on the ``scan_in[103]`` path above. No path inside a tile
+misses. It stands in ``signoff/pending`` as well.
 

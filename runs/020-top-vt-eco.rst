@@ -112,6 +112,21 @@ The open items and their causes:
 - Slew at SS: 8 data pins up to 0.346 ns (``u_align.row_i[47]`` SI), left
   after the ECO's driver swaps.
 
+Flat timing and own checks
+--------------------------
+
+Flat timing of the whole hierarchy on sign-off's netlists and extraction
+(``make flat-timing``) reads setup -3.9 ps at SS in func mode on 2
+endpoints (``u_rst_clk.rst_out_n`` to ``g_tile[13].u_tile/input_valid_q``,
+TNS -6.7 ps) and hold -2.4 ps at FF on the ``scan_in[103]`` path, with no
+miss inside a tile (run 014: -24.3 ps, and 225 hold misses at tile input
+registers). Both misses come from the two causes above. The own checks on
+the final netlists pass: scan shift through every chain at both levels
+(38,686 flops at the top), SLVT share 10.33%, gated flops 99.62%, idle power
+ratio 4.69% (7.05 mW against 150.3 mW). ``make handoff`` wrote the views of
+both levels; the top's slow view gives 716 ps of clock insertion (894 ps in
+run 014).
+
 Next flow change
 ----------------
 

@@ -62,7 +62,7 @@ threshold-voltage flavours, so that no second detailed route is needed
 | top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 52.0 ps on 1 of 239, 14 clock pins over 60 ps up to 91.5 ps (pending); mean arrival 619 ps at SS | top sign-off, 020 |
 | top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 020 |
 | top static IR drop | 2.2% | 1.21% on VDD, 0.94% on VSS | top sign-off, 020 |
-| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -24.3 ps at SS (14 top endpoints), hold -6.6 ps at FF (225 endpoints at tile input registers, 1 in the top); shift setup +5.03 ns (pending) | `make flat-timing`, 014 |
+| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -3.9 ps at SS (2 endpoints, from the clk reset synchronizer), hold -2.4 ps at FF (1 scan-in path), none inside the tiles; shift setup +4.98 ns (pending) | `make flat-timing`, 020 |
 | SLVT share | at most 32% | 10.33% | `make cells-share`, 020 |
 | gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 020 |
 | idle power ratio | at most 15% | 4.69% (7.05 mW idle, 150.3 mW full load) | `make power-ratio`, 020 |
