@@ -226,14 +226,6 @@ the padding after global route, in the stage's second repair round: any
 register tap more than 12 ps early against the tiles' registers, and then
 any clock gate, gets up to four buffers in front of it, and the new nets are
 routed incrementally (run record "Top: ECO route on the cloned top").
-After the padding, ``flow/rgf_top/port_clock.tcl`` takes each port register
-more than 35 ps off the mean of the top's registers to a leaf within 60 um
-below the same gate whose registers sit nearer the mean, and each register
-whose clock pin reads over 65 ps of slew at SS to a nearer leaf of its gate
-(or gives it a buffer of its own). The global routes read their routed
-offsets within 15 ps, and the moved nets then go through detailed routing
-once with the rest; as a step of the ECO on the routed top, the same moves
-had cost a second detailed route of the whole die.
 
 ``pclk`` has a trunk of its own in the same script. Most of its registers
 sit with the APB bridge in the band's west end, far from the pin. Left to
@@ -268,11 +260,10 @@ Inside one group the tree splits the flops over leaf nets whose arrivals
 differ as well. After the tree, ``flow/rgf_top/scan_reorder.tcl`` orders
 each run of one group's flops in a chain again, leaf net by leaf net from
 west to east, and stitches each ``SI`` straight to the ``QN`` net before it
-(buffers that placement had put on a chain alone are removed). A scan-in
-port keeps its buffer in front of the new first flop, and a port that has
-none gets one beside its pin, since sign-off wants a buffer at every port
-(run record "Top: threshold-voltage ECO on the padded route"). The chains
-keep their flops and lengths. The chains changed leaf net 3,621 times before
+(buffers that placement had put on a chain alone are removed). The chains
+keep their flops and lengths. Two chains (103 and 104) thereby lost the
+buffers that placement had put on their scan-in port, which sign-off fails
+(run record "Top: threshold-voltage ECO on the padded route"). The chains changed leaf net 3,621 times before
 and 845 times after, and the hold buffers on the alignment's ``SI`` pins fell
 from 200 to 11 (run record "Top: clock nets split, chains by clock leaf").
 
@@ -395,8 +386,7 @@ route still went over every net of the die, in as long as the route stage
 took (2 h 24 min), and its hold buffers cost setup on paths that had met.
 Misses out of a swap's reach (port-register skew, clock slew, hold beyond a
 few ps) are therefore left to the tree and to the global-route stage, which
-pads early clock groups and moves port registers and clock pins with a slow
-edge on the global routes.
+pads early clock groups on the global routes.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

@@ -130,7 +130,8 @@ run 014).
 Next flow change
 ----------------
 
-Commit ``05c07a6`` moves the first two fixes ahead of detailed routing. The
+Commit ``05c07a6`` tried to move the first three fixes ahead of detailed
+routing. The
 former ECO's port-register and stray-clock-pin step runs in the global-route
 stage (``flow/rgf_top/port_clock.tcl``), after the padding of early groups,
 at 35 ps on global-route parasitics, and ``scan_reorder.tcl`` keeps a port's
@@ -144,4 +145,40 @@ route stopped in the new step::
 
 on the first buffer inserted after a register had been moved, even with the
 estimate made again in between. The step now inserts every buffer before
-the first move.
+the first move (commit ``6860d8f``), and the second trial ran through:
+
+- The padding gave 8 delay buffers (7 in run 020's route).
+- 13 port registers more than 35 ps off the mean (723.3 ps at SS) moved to
+  another leaf, among them ``u_rst_clk.rst_out_n`` (+47.4 ps, about +21.8
+  after the move), the output packer's control flops and two table-bus
+  flops of slice 13; 2 early ones got a delay buffer.
+- 11 registers whose clock pins read over 65 ps moved to a nearer leaf, 8
+  got a buffer of their own, and the leaf buffer left without a register was
+  removed.
+- With the test controls free, as the flow times them, the global routes
+  read setup -38.6 ps (the flow-only ``scan_en`` path, -52.2 ps before),
+  TNS -253 ps (-262), and hold +10.0 ps.
+
+Timed as sign-off times it (test controls at 0, the SDC read afresh), the
+same global routes read worse than run 020's did (+20.6 ps
+of setup and +10.0 ps of hold):
+
+=========================================== ========================================
+functional, global-route parasitics         trial of ``05c07a6`` and ``6860d8f``
+=========================================== ========================================
+setup                                       -4.6 ps, ``rst_out_n`` to ``s_axis_tready``
+hold                                        -19.4 ps, ``scan_in[106]`` to ``u_align.row_g[150]`` SI
+other hold misses                           ``scan_in[97]`` -13.5, ``scan_in[101]`` -12.9,
+                                            ``scan_in[103]`` -6.4, ``m_axis_tready`` -5.0 ps
+hold-buffer instances                       1,988 (1,878)
+=========================================== ========================================
+
+The flow's own reading in the stage (+10.0 ps of hold) does not show these.
+It times with the test controls free and with the port references that its
+SDC picked before the moves, which is the likely difference (not checked).
+The likely causes are a port buffer that now drives the long scan-in wire,
+so the data arrives sooner at a late first flop, and the moved output-packer
+flops. That was not found within this session, so both commits were taken
+out of the flow again, and the flow stays that of run 020 (``57b25fd``).
+The scripts are in those commits for the next attempt, which should judge
+them in functional timing at global route before routing.

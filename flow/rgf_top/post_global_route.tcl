@@ -13,12 +13,6 @@ report_tns -digits 0
 
 source $::env(TOP_FLOW)/clock_rebalance.tcl
 
-global_route -start_incremental
-source $::env(TOP_FLOW)/port_clock.tcl
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # The stage clears SETUP_SLACK_MARGIN, so its repair ran with none. This round takes
 # the 20 ps of the clock tree stage.
 repair_design_helper

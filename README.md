@@ -14,7 +14,7 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow was last changed at commit `05c07a6`. The figures below come from
+The flow is that of commit `57b25fd`. The figures below come from
 run 020 (run record "Top: threshold-voltage ECO on the padded route"), whose
 top was built with the flow of commit `57b25fd` from run 018's tile and
 clock tree: the global route with early clock groups padded (commit
@@ -25,18 +25,23 @@ threshold-voltage flavours, so that no second detailed route is needed
 - The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
   +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
   in runs 017 and 018 with the same figures, and signed off again in run 020.
-- The top's sign-off in run 020 gave **SIGNOFF OPEN** with 26 checks passing. Setup, DRC, LVS, routing,
-  parasitics, IR drop (1.21% on VDD) and the gate-level simulations pass. Open:
-  hold -16.9 ps at SS on the two scan inputs (`scan_in[103]`, `scan_in[104]`)
+- The top's sign-off in run 020 gave **SIGNOFF OPEN** with 26 checks
+  passing. Setup (+10.3 ps), hold at FF, DRC, LVS, routing, parasitics, IR
+  drop (1.21% on VDD) and the gate-level simulations pass. Open: hold
+  -16.9 ps at SS on the two scan inputs (`scan_in[103]`, `scan_in[104]`)
   that reach their first flop with no buffer, which also fails the port
   buffer check; slew on 8 pins up to 0.346 ns; port-register skew 52.0 ps at
   the clk reset synchronizer's output flop (limit 45.5); and clock slew
-  91.5 ps at TT on 14 pins. Every miss stands in `signoff/pending`.
-- Commit `05c07a6` is aimed at the first three of these: it keeps a buffer
-  on every scan-in port through the scan reorder, and moves late port
-  registers and clock pins with a slow edge to other leaves on the global
-  routes, before detailed routing. It has been tried through the clock tree
-  and global route only, in a separate folder, and not routed.
+  91.5 ps at TT on 14 pins. Flat timing misses by 3.9 ps (setup) and 2.4 ps
+  (hold) on paths of the same two causes. Every miss stands in
+  `signoff/pending`.
+- Commits `05c07a6` and `6860d8f` tried to remove all of these but the
+  slew before detailed routing: a buffer on every scan-in port through the
+  scan reorder, and late port registers and clock pins with a slow edge
+  moved to other leaves on the global routes. Timed as sign-off times it,
+  their global-route trial read new hold misses (-19.4 ps on scan-in paths)
+  and -4.6 ps of setup, so both were taken out of the flow again; the flow
+  is that of run 020.
 
 | target | specification | measured | run |
 |---|---|---|---|
