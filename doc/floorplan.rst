@@ -210,6 +210,16 @@ pins to 60 ps at TT, and there the estimate reads about as at SS. On the
 58% outline that took 95 buffers, and no clock net below the trunks read
 more than 54 ps at TT after it.
 
+Before the split, ``flow/rgf_top/clock_leaves.tcl`` moves leaf buffers onto
+their registers. For a small gated tree the builder puts every buffer near
+the gate. On run 020 (run record "Top: threshold-voltage ECO on the padded
+route") 26 leaf buffers sat 24 to 52 um from the centre of their registers,
+and one alignment leaf drove eleven flops that lie within 15 um of each
+other from 40 um away. The estimate read that net fast, but routed it gave
+91.5 ps of clock slew at TT. A buffer that drives only registers and sits
+more than 10 um from their centre is moved onto it and legalized, and the
+balancing below times the longer net above it.
+
 The script then measures the tree with placement parasitics. It pads, with
 buffers in front of them, any tile, clock gate or leaf group of ungated
 flops that came out more than 20 ps early against the tiles' registers, and
@@ -226,6 +236,27 @@ the padding after global route, in the stage's second repair round: any
 register tap more than 12 ps early against the tiles' registers, and then
 any clock gate, gets up to four buffers in front of it, and the new nets are
 routed incrementally (run record "Top: ECO route on the cloned top").
+
+Sign-off holds every register on a port path to within 45.5 ps (5% of the
+period) of the mean clock arrival, at every corner, and a register's clock
+pin to 60 ps of slew at TT. After the padding, ``flow/rgf_top/port_clock.tcl``
+works on the same global routes. A port register more than 35 ps off the
+mean moves to a leaf net of the same gate within 60 um that sits at least
+10 ps nearer the mean, or to the net one buffer up, and an early one with no
+such leaf gets delay buffers in front of its clock pin. A register whose
+clock pin reads more than 65 ps at SS moves to the nearest leaf of the same
+gate that arrives within 15 ps of its own, or gets a buffer beside it. A leaf
+buffer left with no register is removed.
+
+The port constraints count from a reference register, the one nearest the
+mean clock arrival when the constraints are read (``at_mean_arrival``). Every
+step above moves arrivals, so the reference that the repair uses drifts away
+from the one that sign-off picks on the final database. On the global routes
+of the first trial of ``port_clock.tcl`` the reference picked at the tree
+stage sat 15 ps off the mean; the repair met hold against it, and with the
+constraints read again the scan inputs read up to 19 ps short. The tree stage
+and the global-route stage therefore read the constraints again after their
+clock edits and before their repair.
 
 ``pclk`` has a trunk of its own in the same script. Most of its registers
 sit with the APB bridge in the band's west end, far from the pin. Left to
@@ -261,9 +292,11 @@ differ as well. After the tree, ``flow/rgf_top/scan_reorder.tcl`` orders
 each run of one group's flops in a chain again, leaf net by leaf net from
 west to east, and stitches each ``SI`` straight to the ``QN`` net before it
 (buffers that placement had put on a chain alone are removed). The chains
-keep their flops and lengths. Two chains (103 and 104) thereby lost the
-buffers that placement had put on their scan-in port, which sign-off fails
-(run record "Top: threshold-voltage ECO on the padded route"). The chains changed leaf net 3,621 times before
+keep their flops and lengths. The first flop takes the net behind the port's
+buffer, and a port left without one gets a ``BUFx4_ASAP7_75t_R`` beside its
+pin. Connected to the port itself, as before, chains 103 and 104 met their
+ports with no cell between, which sign-off fails on port buffers and on
+hold (run record "Top: threshold-voltage ECO on the padded route"). The chains changed leaf net 3,621 times before
 and 845 times after, and the hold buffers on the alignment's ``SI`` pins fell
 from 200 to 11 (run record "Top: clock nets split, chains by clock leaf").
 
@@ -368,8 +401,14 @@ left the fast corner's hold a little off the per-corner figure. It then swaps
 cells between the kit's three threshold-voltage flavours, which share each
 cell's outline and pins, so that placement and wires stay as routed:
 
-- Setup, timed in sign-off's functional mode: the resizer's swap move alone
-  (``repair_timing -sequence vt_swap``), to 10 ps of margin.
+- Setup, timed in sign-off's functional mode, to 10 ps of margin: each cell
+  of a failing path, from the endpoint back, takes the next faster flavour,
+  and keeps it if the endpoint gained and the cell's output still has 5 ps
+  of hold. The resizer's own swap move (``repair_timing -sequence vt_swap``)
+  updates the global routes of the nets it touches and removed the wires of
+  13 nets in run record "Top: threshold-voltage ECO on the padded route", so
+  the loop is the script's own, and ``flow/rgf_top/routed_nets.tcl`` fails
+  the stage on any signal net left without a wire.
 - Slew: the driver of each data pin over its limit takes the next faster
   flavour, as long as its output keeps 5 ps of hold. Clock drivers keep
   theirs, since a faster one would move its registers' arrival.
@@ -385,8 +424,8 @@ on the cloned top" added 546 cells and rerouted 4,857 nets, and its detailed
 route still went over every net of the die, in as long as the route stage
 took (2 h 24 min), and its hold buffers cost setup on paths that had met.
 Misses out of a swap's reach (port-register skew, clock slew, hold beyond a
-few ps) are therefore left to the tree and to the global-route stage, which
-pads early clock groups on the global routes.
+few ps, a port without a buffer) are therefore left to the tree and to the
+global-route stage.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had
@@ -396,4 +435,6 @@ times the final guides, repairs again and routes the changed nets again.
 Both repairs after the tree and the second round at global route keep 20 ps
 of setup in hand (``SETUP_SLACK_MARGIN``), because on that run's databases
 a tenth of the endpoints within 100 ps of failing read 17 ps or more worse
-after detailed routing than at global route.
+after detailed routing than at global route. The second round also repairs
+slew to 25% under the limit: the eight data pins that run 020's sign-off
+found over 0.32 ns read 13 to 32% more routed than on its global routes.

@@ -44,10 +44,10 @@ TOP_PLACE_INPUTS = flow/rgf_top/pins.tcl flow/rgf_top/post_global_place.tcl \
 	flow/rgf_top/scan_stitch.tcl flow/common/check_placed.tcl
 
 TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top/clock_gate_clone.tcl \
-	flow/rgf_top/post_cts.tcl flow/rgf_top/scan_reorder.tcl \
+	flow/rgf_top/post_cts.tcl flow/rgf_top/scan_reorder.tcl flow/rgf_top/clock_leaves.tcl \
 	flow/rgf_top/clock_split.tcl flow/common/clock_gates.tcl
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl \
-	flow/rgf_top/clock_rebalance.tcl
+	flow/rgf_top/clock_rebalance.tcl flow/rgf_top/port_clock.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl

@@ -61,6 +61,7 @@ proc arrival {iterm} {
 
 source $::env(TOP_FLOW)/scan_reorder.tcl
 estimate_parasitics -placement
+source $::env(TOP_FLOW)/clock_leaves.tcl
 source $::env(TOP_FLOW)/clock_split.tcl
 
 # Clock sinks of clk: tile clock pins, flop clock pins and SRAM clock pins
@@ -240,6 +241,12 @@ puts [format "Clock balance: %d delay buffers, register arrivals %.0f to %.0f ps
 detailed_placement
 
 # Timing repair
+# The port constraints take their reference from the register nearest the mean
+# clock arrival, picked when the constraints are read. The balancing above moves
+# the arrivals, so they are read again, as sign-off will, before the repair.
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

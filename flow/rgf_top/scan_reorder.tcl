@@ -53,6 +53,7 @@ proc scan_next {net} {
 set leaf_changes_before 0
 set leaf_changes_after 0
 set removed_buffers 0
+set port_buffers 0
 for {set chain 96} {$chain <= 110} {incr chain} {
   set scan_in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set scan_out_buffer [$block findInst scan_out_buffer_$chain]
@@ -96,13 +97,29 @@ for {set chain 96} {$chain <= 110} {incr chain} {
 
   # Stitch again in the new order
   # Each SI connects straight to the QN net before it. Buffers left with no load
-  # go, and the repair after balancing buffers again where a net needs it.
+  # go, and the repair after balancing buffers again where a net needs it. The
+  # first flop takes the net after the port's buffer: connected to the port
+  # itself, chains 103 and 104 met their ports with no buffer between, which
+  # sign-off fails (run record "Top: threshold-voltage ECO on the padded route").
+  set head $scan_in_net
+  set port_loads {}
+  foreach iterm [$scan_in_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_loads $iterm
+    }
+  }
+  if {[llength $port_loads] == 1} {
+    set port_buffer [[lindex $port_loads 0] getInst]
+    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+      set head [[$port_buffer findITerm Y] getNet]
+    }
+  }
   set old_nets {}
   foreach iterm [concat [lmap inst $flops {$inst findITerm SI}] [list [$scan_out_buffer findITerm A]]] {
     lappend old_nets [[$iterm getNet] getName]
     $iterm disconnect
   }
-  set previous $scan_in_net
+  set previous $head
   foreach inst $ordered {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -123,5 +140,25 @@ for {set chain 96} {$chain <= 110} {incr chain} {
     }
   }
 }
+
+# A port with no buffer of its own gets one beside its pin. The resizer needs
+# the estimate again after the edits above (EST-0104 otherwise).
+estimate_parasitics -placement
+for {set chain 96} {$chain <= 110} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getMaster]
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[lindex $loads 0] getName]]} continue
+  lassign [$port getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets "scan_in\[$chain\]"] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
+  incr port_buffers
+}
 puts "Scan reorder: leaf changes along the clk chains $leaf_changes_before before,\
-  $leaf_changes_after after, $removed_buffers buffers left without load removed"
+  $leaf_changes_after after, $removed_buffers buffers left without load removed,\
+  $port_buffers scan-in ports buffered"
