@@ -218,7 +218,10 @@ and one alignment leaf drove eleven flops that lie within 15 um of each
 other from 40 um away. The estimate read that net fast, but routed it gave
 91.5 ps of clock slew at TT. A buffer that drives only registers and sits
 more than 10 um from their centre is moved onto it and legalized, and the
-balancing below times the longer net above it.
+balancing below times the longer net above it. On run 021 it moved 52
+buffers by 10 to 100 um, and on the routed top no register clock pin read
+more than 44.5 ps at TT, and every port register was within 23.6 ps of the
+mean at SS (run record "Top: leaf clock buffers on their registers").
 
 The script then measures the tree with placement parasitics. It pads, with
 buffers in front of them, any tile, clock gate or leaf group of ungated

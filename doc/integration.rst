@@ -100,7 +100,7 @@ the top and 0.8% to the tile, with every SRAM taken at 3 mW:
 ========== ========= ================================== =======================================================
 level      share     measured                           run record
 ========== ========= ================================== =======================================================
-rgf_top    2.2%      1.21% on VDD (8.5 mV)              "Top: threshold-voltage ECO on the padded route"
+rgf_top    2.2%      1.21% on VDD (8.5 mV)              "Top: leaf clock buffers on their registers"
 rgf_tile   0.8%      0.33% (2.3 mV)                     "Tile: the 58% outline"
 ========== ========= ================================== =======================================================
 
@@ -129,10 +129,10 @@ views. ``pclk`` has a small tree of its own.
      - 260 ps (skew 43 ps)
      - "Tile: the 58% outline"
    * - top's ``clk`` pin to its own registers, mean
-     - 619 ps (471 at TT, 387 at FF)
-     - "Top: threshold-voltage ECO on the padded route"
+     - 605 ps (457 at TT, 373 at FF)
+     - "Top: leaf clock buffers on their registers"
    * - top's ``clk`` pin to the latest register, in the top's views
-     - 716 ps (548 at TT, 451 at FF)
+     - 687 ps (517 at TT, 421 at FF)
      - same (``make handoff``)
 
 The mean is sign-off's figure on the routed top, with extracted parasitics.
@@ -349,17 +349,17 @@ sustained ``workload`` run (four frame tiles back to back), and idle is the
      - value
      - run record
    * - standard cells at full load, tiles and top
-     - 150.3 mW
-     - "Top: threshold-voltage ECO on the padded route" (``make power-ratio``)
+     - 150.4 mW
+     - "Top: leaf clock buffers on their registers" (``make power-ratio``)
    * - standard cells in idle
-     - 7.05 mW
+     - 7.11 mW
      - same
    * - idle against full load (the specification's at most 15%)
-     - 4.69%
+     - 4.72%
      - same
    * - whole block at full load, as sign-off counts it
-     - 187.6 mW
-     - "Top: threshold-voltage ECO on the padded route" (sign-off)
+     - 187.7 mW
+     - "Top: leaf clock buffers on their registers" (sign-off)
    * - one tile at full load
      - 7.05 mW
      - "Tile: the 58% outline"
@@ -380,17 +380,17 @@ Whatever depends on its timing, power or layout is an estimate:
   that view.
 - The hold buffers in front of the SRAM inputs were sized against its
   typical hold times.
-- Each SRAM is taken at 3 mW, so the top's 187.6 mW and its 1.21% IR drop
-  are estimates (run record "Top: threshold-voltage ECO on the padded route").
+- Each SRAM is taken at 3 mW, so the top's 187.7 mW and its 1.21% IR drop
+  are estimates (run record "Top: leaf clock buffers on their registers").
 - The SRAM has no layout, and DRC and LVS of the top (both clean, same run
   record) saw none of it.
 
 Open items
 ----------
 
-The top's misses stand in ``signoff/pending`` with their figures. Each was
-found by sign-off of the top on the database of run record "Top:
-threshold-voltage ECO on the padded route":
+The top's one miss stands in ``signoff/pending`` with its figure. It was
+found by sign-off of the top on the database of run record "Top: leaf clock
+buffers on their registers":
 
 .. list-table::
    :header-rows: 1
@@ -399,27 +399,13 @@ threshold-voltage ECO on the padded route":
    * - item
      - figure against limit
      - where and why
-   * - hold
-     - -16.9 ps at SS and -4.9 ps at TT on 2 endpoints (setup +10.3 ps,
-       hold at FF +1.4 ps)
-     - ``scan_in[103]`` and ``scan_in[104]`` reach the first flop of their
-       chain with no cell between, after the scan reorder removed the
-       buffers that placement had put there
-   * - slew and port buffers
-     - up to 0.346 ns on 8 pins (at most 0.32 ns), 2 ports without a buffer
-     - data pins that the ECO's driver swaps did not bring under the limit
-       (the worst a scan input of the alignment), and the same two scan-in
-       ports
-   * - clocks
-     - port-register skew 52.0 ps at 1 of 239 registers (at most 45.5 ps),
-       clock slew 91.5 ps at TT on 14 pins (at most 60 ps)
-     - the clk reset synchronizer's output flop, late on its leaf, and one
-       alignment leaf whose flops sit far from its buffer
+   * - slew at FF
+     - up to 0.326 ns on 11 pins (at most 0.32 ns); SS and TT pass
+     - the loads of one net (``net10484``), where a ``BUFx10`` from
+       placement's repair drives 45 AOI22 inputs in the band's west end;
+       no flavour or size of the driver brings it under the limit, so the
+       net must be split
 
 Flat timing of the whole hierarchy on the same netlists (``make
-flat-timing``) reads setup -3.9 ps at SS on 2 endpoints, from the late clk
-reset synchronizer's output flop to the input-valid register of tile 13,
-which the top's sign-off through the tiles' views reads as met, and hold
--2.4 ps at FF on the ``scan_in[103]`` path above. No path inside a tile
-misses. It stands in ``signoff/pending`` as well.
-
+flat-timing``) passes: setup +13.4 ps at SS and hold +5.3 ps at FF, in both
+modes, with no path inside a tile missing.

@@ -27,6 +27,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 018-top-gate-clones      detailed route     -4.2  -4      -39.6    0        0     --
 019-top-eco-cloned       sign-off (FAIL)    -42   -153    +7.4     0        0     5,178
 020-top-vt-eco           sign-off (OPEN)    0     0       +1.4     0        0     5,140
+021-top-clock-leaves     sign-off (FAIL)    0     0       +2.6     0        0     5,150
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -47,3 +48,5 @@ the ECO left without a route; its router count was 0.
 Run 020's hold misses are at SS and TT (-16.9 and -4.9 ps, two scan inputs
 with no cell before their first flop); its ECO swaps threshold-voltage
 flavours only, so its router count is that of the route stage.
+Run 021's sign-off failed only on two rows of ``signoff/pending`` that no
+longer had a miss; its one real miss is slew at FF on one net.

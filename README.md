@@ -14,34 +14,33 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow is that of commit `57b25fd`. The figures below come from
-run 020 (run record "Top: threshold-voltage ECO on the padded route"), whose
-top was built with the flow of commit `57b25fd` from run 018's tile and
-clock tree: the global route with early clock groups padded (commit
-`f582101`), detailed route, and an ECO that only swaps cells between
-threshold-voltage flavours, so that no second detailed route is needed
-(commits `613910f` and `57b25fd`).
+The flow is that of commit `d22f09a`. The figures below come from run 021
+(run record "Top: leaf clock buffers on their registers"), whose top was
+built with that flow from run 018's tile and placement: leaf clock buffers
+moved onto their registers after the tree, the port constraints read again
+after each clock edit, scan-in port buffers kept by the scan reorder, the
+port-register and clock-pin step at global route, slew repaired to 25% under
+the limit there, one detailed route, and an ECO that only swaps cells between
+threshold-voltage flavours.
 
 - The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
   +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
-  in runs 017 and 018 with the same figures, and signed off again in run 020.
-- The top's sign-off in run 020 gave **SIGNOFF OPEN** with 26 checks
-  passing. Setup (+10.3 ps), hold at FF, DRC, LVS, routing, parasitics, IR
-  drop (1.21% on VDD) and the gate-level simulations pass. Open: hold
-  -16.9 ps at SS on the two scan inputs (`scan_in[103]`, `scan_in[104]`)
-  that reach their first flop with no buffer, which also fails the port
-  buffer check; slew on 8 pins up to 0.346 ns; port-register skew 52.0 ps at
-  the clk reset synchronizer's output flop (limit 45.5); and clock slew
-  91.5 ps at TT on 14 pins. Flat timing misses by 3.9 ps (setup) and 2.4 ps
-  (hold) on paths of the same two causes. Every miss stands in
+  in runs 017 and 018 with the same figures, and signed off again in run 021.
+- The top's sign-off in run 021 leaves one miss. Setup (+15.9 ps),
+  hold at every corner, the clock checks (port-register skew and clock
+  slew), port buffers, DRC, LVS, routing, parasitics, IR drop (1.21% on
+  VDD) and the gate-level simulations pass. One row is open: slew at FF on
+  the eleven loads of one 45-load net, up to 0.326 ns against 0.32, which no
+  flavour or size of its driver fixes. Run 020's open rows for hold, clocks
+  and port buffers are closed, and their rows are gone from
   `signoff/pending`.
-- Commits `05c07a6` and `6860d8f` tried to remove all of these but the
-  slew before detailed routing: a buffer on every scan-in port through the
-  scan reorder, and late port registers and clock pins with a slow edge
-  moved to other leaves on the global routes. Timed as sign-off times it,
-  their global-route trial read new hold misses (-19.4 ps on scan-in paths)
-  and -4.6 ps of setup, so both were taken out of the flow again; the flow
-  is that of run 020.
+- Flat timing of the whole hierarchy passes (setup +13.4 ps at SS, hold
+  +5.3 ps at FF, both modes), and so do the own checks on the final netlists.
+- The full sign-off run gave SIGNOFF FAIL only because `signoff/pending`
+  still held the two closed rows. With them removed, a run of the slack,
+  clocks and electrical groups passes the first two and leaves electrical
+  open on the FF slew alone. The top is therefore not signed off until that net is split and the
+  top signed off again.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,26 +56,26 @@ threshold-voltage flavours, so that no second detailed route is needed
 | tile clock | balanced tree behind the root gate | 263 to 305 ps at SS, skew 42.5 ps | `make tile-clock-report`, 017 |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
-| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 020 |
-| top global route | no overflow | 0 overflow, 744,765 um | 020 |
-| top detailed route | no marker | 0 router markers; the ECO changes no wire | 020 |
-| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +10.3 ps | top sign-off, 020 |
-| top hold, routed | 8 ps uncertainty, at every corner | +1.4 ps at FF; -16.9 ps at SS and -4.9 ps at TT on 2 scan-in paths (pending) | top sign-off, 020 |
-| top shift mode at SS | 10 ns | +4.98 ns | top sign-off, 020 |
-| top slew, capacitance | Liberty limits, a buffer at every port | 8 slew misses up to 0.346 ns, capacitance met, 2 scan-in ports without a buffer (pending) | top sign-off, 020 |
-| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 52.0 ps on 1 of 239, 14 clock pins over 60 ps up to 91.5 ps (pending); mean arrival 619 ps at SS | top sign-off, 020 |
-| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 020 |
-| top static IR drop | 2.2% | 1.21% on VDD, 0.94% on VSS | top sign-off, 020 |
-| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup -3.9 ps at SS (2 endpoints, from the clk reset synchronizer), hold -2.4 ps at FF (1 scan-in path), none inside the tiles; shift setup +4.98 ns (pending) | `make flat-timing`, 020 |
-| SLVT share | at most 32% | 10.33% | `make cells-share`, 020 |
-| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 020 |
-| idle power ratio | at most 15% | 4.69% (7.05 mW idle, 150.3 mW full load) | `make power-ratio`, 020 |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 020 |
+| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 021 |
+| top global route | no overflow | 0 overflow, 748,151 um | 021 |
+| top detailed route | no marker | 0 router markers; the ECO changes no wire | 021 |
+| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +15.9 ps | top sign-off, 021 |
+| top hold, routed | 8 ps uncertainty, at every corner | +2.6 ps at FF, +8.9 ps at SS, +8.3 ps at TT | top sign-off, 021 |
+| top shift mode at SS | 10 ns | +4.98 ns | top sign-off, 021 |
+| top slew, capacitance | Liberty limits, a buffer at every port | slew at FF up to 0.326 ns on the 11 loads of one net (pending), SS and TT met; capacitance met; every port buffered | top sign-off, 021 |
+| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 23.6 ps at SS (0 of 239 over), clock slew at most 44.5 ps at TT; mean arrival 605 ps at SS | top sign-off, 021 |
+| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 021 |
+| top static IR drop | 2.2% | 1.21% on VDD, 0.95% on VSS | top sign-off, 021 |
+| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup +13.4 ps at SS, hold +5.3 ps at FF, shift setup +4.98 ns; no miss | `make flat-timing`, 021 |
+| SLVT share | at most 32% | 10.34% | `make cells-share`, 021 |
+| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 021 |
+| idle power ratio | at most 15% | 4.72% (7.11 mW idle, 150.4 mW full load) | `make power-ratio`, 021 |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 021 |
 | four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-Run 020's figures come from the databases built with the flow of commit
-`57b25fd` (its tile and clock tree from run 018). The top has 32,077 cells of
-its own in its final netlist and the whole design 309,805, against the plan's estimate of
+Run 021's figures come from the databases built with the flow of commit
+`d22f09a` (its tile and placement from run 018). The top has 31,926 cells of
+its own in its final netlist and the whole design 309,654, against the plan's estimate of
 370,000 (run record "Cell counts and the tile count").
 
 ## Building and testing
@@ -107,7 +106,7 @@ beside its sign-off. It takes hours and is not part of CI.
 `make handoff` copies the hand-off views of both levels (GDS, netlist, SPEF,
 SDC, LEF, Liberty per corner) into `build/handoff`.
 
-The hand-off views of run 020 (flow of commit `57b25fd`) are built by
+The hand-off views of run 021 (flow of commit `d22f09a`) are built by
 `make handoff` into `build/handoff/rgf_tile` and `build/handoff/rgf_top`:
 GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session,
 propagated clocks, no port drivers; the top's typical view reads the SRAM's
@@ -132,9 +131,12 @@ route 2 h 24 min (twelve threads) and finish 8, and the top's sign-off about
 an hour (eight jobs, beside a detailed route at low priority). In run 020
 detailed route took 2 h 34 min (twelve threads), the ECO, which now only
 swaps threshold-voltage flavours, about 2.5 minutes, finish 8 and the top's
-sign-off 61 (eight jobs, beside a global-route trial and a CI run). With no
-second detailed route, one `make signoff` call comes to about 5 h 45 min at
-this pace, still more than the five hours it is meant to fit in.
+sign-off 61 (eight jobs, beside a global-route trial and a CI run). In run
+021 the clock tree took 7 minutes, global route 58 (its first repair alone 30),
+detailed route 2 h 58 min (twelve threads), the ECO's extraction and swaps
+8, finish about 4 and the top's sign-off 57 (ten jobs, beside the own checks
+and the hand-off views). One `make signoff` call therefore comes to about
+6 hours at this pace, more than the five hours it is meant to fit in.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
