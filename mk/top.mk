@@ -4,6 +4,7 @@ TOP_WORK = $(CURDIR)/build/flow/rgf_top
 TOP_VARIANT = base
 TOP_RESULTS = $(TOP_WORK)/results/asap7/rgf_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/rgf_top/$(TOP_VARIANT)
+TOP_LOGS = $(TOP_WORK)/logs/asap7/rgf_top/$(TOP_VARIANT)
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_CONFIG = flow/rgf_top/config.mk
 
@@ -49,7 +50,8 @@ TOP_CTS_INPUTS = flow/rgf_top/late_stages.mk flow/rgf_top/clock.tcl flow/rgf_top
 TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.tcl \
 	flow/rgf_top/clock_rebalance.tcl flow/rgf_top/port_clock.tcl
 TOP_ROUTE_INPUTS =
-TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl
+TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl \
+	flow/rgf_top/eco_split.tcl flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))
@@ -128,12 +130,27 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	touch $@
 
-# Timing ECO on the routed database, which rewrites 5_route.odb. It only
-# swaps cells between threshold-voltage flavours, so the wires stay as routed.
+# Timing ECO on the routed database, which rewrites 5_route.odb. The swaps
+# between threshold-voltage flavours leave the wires as routed. A net that is
+# still over its slew limit after them is split, and only then does the ECO
+# route again, in attempts that each start a session of their own (DRT-1231).
+TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
+
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
+	rm -f $(TOP_RESULTS)/5_4_eco_split.txt $(TOP_UNREACHABLE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split
+	if [ "$$(cat $(TOP_RESULTS)/5_4_eco_split.txt)" != 0 ]; then \
+	  for attempt in 1 2 3 4; do \
+	    if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
+	    grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f3 \
+	      >> $(TOP_UNREACHABLE) || exit 1; \
+	    [ $$attempt -lt 4 ] || exit 1; \
+	  done; \
+	fi
 	touch $@
 
 $(TOP_FINISH_STAMP): $(TOP_ECO_STAMP)
