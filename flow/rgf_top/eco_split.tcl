@@ -168,8 +168,8 @@ global_route -end_incremental
 # routed figures come from eco_route.tcl)
 estimate_parasitics -placement
 set report_nets $split_nets
-for {set i 0} {$i < $count} {incr i} {
-  lappend report_nets [get_full_name [get_nets -of_objects [get_pins eco_split_$i/Y]]]
+foreach inst $changed {
+  lappend report_nets [get_full_name [get_nets -of_objects [get_pins [$inst getName]/Y]]]
 }
 foreach name $report_nets {
   foreach net [list $name] {
