@@ -51,7 +51,7 @@ TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.
 	flow/rgf_top/clock_rebalance.tcl flow/rgf_top/port_clock.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl \
-	flow/rgf_top/eco_split.tcl flow/rgf_top/eco_route.tcl
+	flow/rgf_top/eco_split.tcl flow/rgf_top/eco_route.tcl flow/rgf_top/eco_route_clear.txt
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))
@@ -134,13 +134,15 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 # between threshold-voltage flavours leave the wires as routed. A net that is
 # still over its slew limit after them is split, and only then does the ECO
 # route again, in attempts that each start a session of their own (DRT-1231).
+# The pins that stopped earlier ECO routes are cleared from the first attempt.
 TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
 
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
-	rm -f $(TOP_RESULTS)/5_4_eco_split.txt $(TOP_UNREACHABLE)
+	rm -f $(TOP_RESULTS)/5_4_eco_split.txt
+	sed '/^#/d' flow/rgf_top/eco_route_clear.txt > $(TOP_UNREACHABLE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split
 	if [ "$$(cat $(TOP_RESULTS)/5_4_eco_split.txt)" != 0 ]; then \
 	  for attempt in 1 2 3 4; do \

@@ -3,9 +3,10 @@
 # Every attempt starts from the split database in a session of its own: after
 # DRT-1231 (a pin without access) the router did not recover in the same
 # session in earlier ECO routes (run record "Top: the 58% outline"). The make
-# rule collects the pins that an attempt could not reach, and the next attempt
-# also routes again the nets of every cell within 1 um of them. The fourth
-# attempt routes every signal net again from its guides.
+# rule starts the list of such pins from flow/rgf_top/eco_route_clear.txt
+# (those that stopped earlier runs) and adds the pin that stops an attempt;
+# every attempt also routes again the nets of every cell within 1 um of a
+# listed pin. The fourth attempt routes every signal net again from its guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -22,7 +23,12 @@ set unreachable_file $::env(RESULTS_DIR)/5_4_eco_unreachable.txt
 set unreachable {}
 if {[file exists $unreachable_file]} {
   set file [open $unreachable_file]
-  set unreachable [split [string trim [read $file]] "\n"]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend unreachable $line
+    }
+  }
   close $file
 }
 
