@@ -391,13 +391,14 @@ top-detail-place     resizing and detailed placement
 top-cts              trunks, tree, balancing and timing repair
 top-grt              global route with repair, and a second repair round
 top-route            detailed route and fill
-top-eco              timing ECO on the routed database
+top-eco              timing and slew ECO on the routed database
 top-finish           final database, netlist, SPEF, report and GDS
 top-picture-routed   ``doc/rgf_top_routed.png``
 ==================== ===========================================================
 
-The ECO stage starts from the routed database each time and changes no wire.
-The routed wires are extracted first, in a session of their own
+The ECO stage starts from the routed database each time. Its swaps change no
+wire; only a net that stays over its slew limit after them is split and
+routed again (below). The routed wires are extracted first, in a session of their own
 (``flow/rgf_top/eco_extract.tcl``), and ``flow/rgf_top/eco_swap.tcl`` reads
 that extraction once for each corner, since a single read without a corner
 left the fast corner's hold a little off the per-corner figure. It then swaps
@@ -429,6 +430,34 @@ took (2 h 24 min), and its hold buffers cost setup on paths that had met.
 Misses out of a swap's reach (port-register skew, clock slew, hold beyond a
 few ps, a port without a buffer) are therefore left to the tree and to the
 global-route stage.
+
+Slew on a long net is the exception. Run 021 left one data net over its limit
+at FF (``net10484``, a placement repair buffer driving 45 AOI22 inputs up to
+36 um away, 0.326 ns against 0.32 ns) that no cell or flavour of its driver
+brought under it, since most of its slew is the wire's. On that run's
+global-route database, with the same 17.1 fF of wire, the net read 0.238 ns,
+just inside the 25% margin of the second repair round; routed, the way to its
+far loads has more resistance than the estimate's tree. After the swaps,
+``flow/rgf_top/eco_split.tcl`` therefore moves the loads of any data net
+still over its limit that read more than three quarters of it to a new
+buffer of the driver's cell, placed at their centre. Only the new buffer is
+placed (the other cells are locked, with one free site kept beside it), the
+split nets and those of the cells within 1 um of the buffer lose their
+wires, and ``flow/rgf_top/eco_route.tcl`` routes them again, each attempt in
+a session of its own: a pin that the router reports without access
+(DRT-1231) has the nets around it cleared for the next attempt, and the
+fourth routes every signal net again from its guides. With no net over its
+limit, the stage writes no new database and does not route.
+
+Such a route is not incremental in time: the router's first iterations walk
+the whole die, so one attempt costs about as much as the route stage. In run
+record "Top: slew ECO on run 021's route" two attempts each stopped about
+1 h 35 min in, at the start of the third iteration, on DRT-1231 at the
+scan-enable pin of a slice flop that no ECO had touched; one of the two pins
+had stopped run 017's ECO route too. Those pins, and run 017's other, are
+listed in ``flow/rgf_top/eco_route_clear.txt``, and the nets around them are
+cleared before the first attempt. Why these pins lose their access point in
+an ECO session is not known.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

@@ -404,7 +404,9 @@ buffers on their registers":
      - the loads of one net (``net10484``), where a ``BUFx10`` from
        placement's repair drives 45 AOI22 inputs in the band's west end;
        no flavour or size of the driver brings it under the limit, so the
-       net must be split
+       net must be split; the ECO splits it from commit ``fca1304``, but
+       that route has not yet finished (run record "Top: slew ECO on run
+       021's route")
 
 Flat timing of the whole hierarchy on the same netlists (``make
 flat-timing``) passes: setup +13.4 ps at SS and hold +5.3 ps at FF, in both

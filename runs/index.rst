@@ -28,6 +28,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 019-top-eco-cloned       sign-off (FAIL)    -42   -153    +7.4     0        0     5,178
 020-top-vt-eco           sign-off (OPEN)    0     0       +1.4     0        0     5,140
 021-top-clock-leaves     sign-off (FAIL)    0     0       +2.6     0        0     5,150
+022-top-slew-eco         ECO route, stopped --    --      --       --       --    --
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -50,3 +51,5 @@ with no cell before their first flop); its ECO swaps threshold-voltage
 flavours only, so its router count is that of the route stage.
 Run 021's sign-off failed only on two rows of ``signoff/pending`` that no
 longer had a miss; its one real miss is slew at FF on one net.
+Run 022 split run 021's one slew net in the ECO; its route stopped twice on
+DRT-1231 and the third attempt ended with the session, so it has no figures.

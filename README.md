@@ -14,14 +14,22 @@ the read network and the interfaces.
 
 The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
 
-The flow is that of commit `d22f09a`. The figures below come from run 021
-(run record "Top: leaf clock buffers on their registers"), whose top was
-built with that flow from run 018's tile and placement: leaf clock buffers
+The figures below come from run 021 (run record "Top: leaf clock buffers on
+their registers"), whose top was built with the flow of commit `d22f09a` from
+run 018's tile and placement: leaf clock buffers
 moved onto their registers after the tree, the port constraints read again
 after each clock edit, scan-in port buffers kept by the scan reorder, the
 port-register and clock-pin step at global route, slew repaired to 25% under
 the limit there, one detailed route, and an ECO that only swaps cells between
 threshold-voltage flavours.
+
+The flow has changed since, in its ECO stage only (commit `fca1304`): a data
+net still over its slew limit after the swaps is split at its far loads and
+the ECO routes again, in attempts that clear the nets around pins that have
+stopped ECO routes before. Run 022 (run record "Top: slew ECO on run 021's
+route") applied it to run 021's route: it split the one open net, but its
+route stopped twice on DRT-1231 at untouched slice flops and its third
+attempt ended with the session, so no figure comes from that flow yet.
 
 - The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
   +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
@@ -39,8 +47,8 @@ threshold-voltage flavours.
 - The full sign-off run gave SIGNOFF FAIL only because `signoff/pending`
   still held the two closed rows. With them removed, a run of the slack,
   clocks and electrical groups passes the first two and leaves electrical
-  open on the FF slew alone. The top is therefore not signed off until that net is split and the
-  top signed off again.
+  open on the FF slew alone. The top is therefore not signed off until the
+  ECO's split of that net is routed and the top signed off again.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -136,7 +144,11 @@ sign-off 61 (eight jobs, beside a global-route trial and a CI run). In run
 detailed route 2 h 58 min (twelve threads), the ECO's extraction and swaps
 8, finish about 4 and the top's sign-off 57 (ten jobs, beside the own checks
 and the hand-off views). One `make signoff` call therefore comes to about
-6 hours at this pace, more than the five hours it is meant to fit in.
+6 hours at this pace, more than the five hours it is meant to fit in. In run
+022 the ECO's extraction, swaps and split took 10 minutes, and each attempt
+of its route (twelve threads) 45 minutes for the first iteration and 47 for
+the second before it stopped on DRT-1231; with a split, the ECO adds a route
+of about 3 hours to that total.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
