@@ -79,13 +79,13 @@ The router does not route only the 34 nets. Its first iteration still walks
 the whole die (45 minutes, as in the route stage), and its second and third
 are full passes too, though they start from far fewer markers:
 
-================================ ============== ============== ==============
-markers after iteration          route stage    ECO attempt 1  ECO attempt 2
-================================ ============== ============== ==============
-0                                18,080         1,132          1,237
-1                                2,816          899            923
-2                                2,103          stopped        stopped
-================================ ============== ============== ==============
+=========================== ============ ============ ============ ============
+markers after iteration     route stage  attempt 1    attempt 2    attempt 3
+=========================== ============ ============ ============ ============
+0                           18,080       1,132        1,237        1,466
+1                           2,816        899          923          914
+2                           2,103        stopped      stopped      ended
+=========================== ============ ============ ============ ============
 
 Both attempts stopped at the start of the third iteration (``2nd
 optimization iteration``), about 1 h 35 min in, on the scan-enable pin of a
@@ -99,13 +99,19 @@ The first is the pin that stopped run 017's ECO route as well (run record
 database. The flops sit in g_tile[1]'s slice at y = 188.7 and 191.2 um, on
 scan-enable nets of 28 and 44 pins; their cells and neighbours are as placed.
 The second attempt cleared the wires of 105 nets around the first pin and
-stopped on the second; the third cleared 255 nets around both and had
-reached RESULT3 when the session had to land, which ended it.
+stopped on the second. The third cleared 255 nets around both, read 1,466
+and 914 markers after its first two iterations, and was 7 minutes into the
+third iteration (30% of it), past the point where the others had stopped,
+when the session had to land, which ended it.
 
 The pin-access pass of the ECO sessions counted 473 unique instances against
 469 in the route stage (the swapped flavours and the new buffer); otherwise
-their opening lines match the route stage's. Why these pins have no access
-point in an ECO session, when the route stage reached them, was not found.
+their opening lines match the route stage's. A separate ``pin_access`` run
+on the split database (three threads, its wires kept) gave every connected
+signal pin of the top's cells a preferred access point, the three listed
+pins included, so the stop does not come from the pin-access pass as such.
+Why the router's third iteration finds no access point for these pins in an
+ECO session, when the route stage reached them, was not found.
 
 From commit ``fca1304`` the pins that stopped the ECO routes of runs 017 and
 022 are listed in ``flow/rgf_top/eco_route_clear.txt``, and the stage clears
