@@ -135,12 +135,15 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 # still over its slew limit after them is split, and only then does the ECO
 # route again, in attempts that each start a session of their own (DRT-1231).
 # The pins that stopped earlier ECO routes are cleared from the first attempt.
+# The swaps then run again on the new route, whose third iteration reroutes
+# nets that the split never touched.
 TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
 
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
+	$(TOP_ORFS) ECO_SWAP_ODB=5_route_routed.odb ECO_SWAP_SPEF=5_4_eco_routed.spef \
+	  run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	rm -f $(TOP_RESULTS)/5_4_eco_split.txt
 	sed '/^#/d' flow/rgf_top/eco_route_clear.txt > $(TOP_UNREACHABLE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split
@@ -152,6 +155,8 @@ $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	      >> $(TOP_UNREACHABLE) || exit 1; \
 	    [ $$attempt -lt 4 ] || exit 1; \
 	  done; \
+	  $(TOP_ORFS) ECO_SWAP_ODB=5_route.odb ECO_SWAP_SPEF=5_4_eco.spef \
+	    run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_routed || exit 1; \
 	fi
 	touch $@
 

@@ -2,16 +2,17 @@
 
 # The three flavours of a cell share its outline and pins, so a swap leaves
 # the placement and every wire as routed. Unlike a buffer, it needs no second
-# detailed route, which on this top takes as long as the first.
+# detailed route, which on this top takes as long as the first. The swaps run
+# on the route stage's database and, after a split, again on the ECO's route.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route.sdc
+load_design $::env(ECO_SWAP_ODB) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 
-# Routed parasitics, extracted by eco_extract.tcl
+# Routed parasitics, extracted by eco_extract.tcl or eco_route.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SWAP_SPEF)
 }
 
 proc report_slacks {label} {
