@@ -135,8 +135,9 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 # still over its slew limit after them is split, and only then does the ECO
 # route again, in attempts that each start a session of their own (DRT-1231).
 # The pins that stopped earlier ECO routes are cleared from the first attempt.
-# The swaps then run again on the new route, whose third iteration reroutes
-# nets that the split never touched.
+# The swaps then run again on the new route, since a net a fraction of a
+# picosecond inside its slew limit can cross it on the coupling of rerouted
+# neighbours.
 TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
 
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
