@@ -454,10 +454,19 @@ the whole die, so one attempt costs about as much as the route stage. In run
 record "Top: slew ECO on run 021's route" two attempts each stopped about
 1 h 35 min in, at the start of the third iteration, on DRT-1231 at the
 scan-enable pin of a slice flop that no ECO had touched; one of the two pins
-had stopped run 017's ECO route too. Those pins, and run 017's other, are
-listed in ``flow/rgf_top/eco_route_clear.txt``, and the nets around them are
-cleared before the first attempt. Why these pins lose their access point in
-an ECO session is not known.
+had stopped run 017's ECO route too. In run record "Top: slew ECO route,
+second try" the first attempt, with those cleared, stopped 1 h 52 min in on
+a fourth (a scan input), and the second converged in 2 h 20 min. These pins,
+and run 017's other, are listed in ``flow/rgf_top/eco_route_clear.txt``, and
+the nets around them are cleared before the first attempt. All four are scan
+pins of LVT ``SDFHx1`` flops in network slices. Why they lose their access
+point in an ECO session is not known.
+
+After a split's route the swaps run once more, on the new route and its own
+extraction. The coupling of rerouted wires moves the slew of nets that kept
+their own route: in the same run a scan-in net 210 um long, which had read
+0.3193 ns at SS in run 021's sign-off, read 0.3202 ns on 0.05 fF of added
+coupling, and its driver took the faster flavour.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

@@ -11,13 +11,13 @@ APB3 at ``pclk`` (10 ns), with a level interrupt. Everything that is seen at
 the ports and registers is given in "Rolling-guidance detail filter:
 interface".
 
-The block is not signed off yet. Both levels are built on the outlines that
-the specification's goals allow (see "Outline"). The tile gives SIGNOFF
-PASS there (run record "Tile: the 58% outline", repeated to the last digit
-in run records "Top: clock nets split, chains by clock leaf" and "Top:
-threshold-voltage ECO on the padded route"). The top's figures and misses
-are those of the latter run record, with every miss in ``signoff/pending``. A figure given with an earlier run record was measured
-on the first, larger outline and is marked so where it still stands.
+Both levels give SIGNOFF PASS on the outlines that the specification's goals
+allow (see "Outline"). The tile's figures are those of run record "Tile: the
+58% outline", repeated to the last digit in run records "Top: clock nets
+split, chains by clock leaf" and "Top: threshold-voltage ECO on the padded
+route". The top's figures are those of run record "Top: slew ECO route,
+second try". A figure given with an earlier run record was measured on the
+first, larger outline and is marked so where it still stands.
 
 Outline
 -------
@@ -359,7 +359,7 @@ sustained ``workload`` run (four frame tiles back to back), and idle is the
      - same
    * - whole block at full load, as sign-off counts it
      - 187.7 mW
-     - "Top: leaf clock buffers on their registers" (sign-off)
+     - "Top: slew ECO route, second try" (sign-off)
    * - one tile at full load
      - 7.05 mW
      - "Tile: the 58% outline"
@@ -381,33 +381,19 @@ Whatever depends on its timing, power or layout is an estimate:
 - The hold buffers in front of the SRAM inputs were sized against its
   typical hold times.
 - Each SRAM is taken at 3 mW, so the top's 187.7 mW and its 1.21% IR drop
-  are estimates (run record "Top: leaf clock buffers on their registers").
+  are estimates (run record "Top: slew ECO route, second try").
 - The SRAM has no layout, and DRC and LVS of the top (both clean, same run
   record) saw none of it.
 
 Open items
 ----------
 
-The top's one miss stands in ``signoff/pending`` with its figure. It was
-found by sign-off of the top on the database of run record "Top: leaf clock
-buffers on their registers":
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - item
-     - figure against limit
-     - where and why
-   * - slew at FF
-     - up to 0.326 ns on 11 pins (at most 0.32 ns); SS and TT pass
-     - the loads of one net (``net10484``), where a ``BUFx10`` from
-       placement's repair drives 45 AOI22 inputs in the band's west end;
-       no flavour or size of the driver brings it under the limit, so the
-       net must be split; the ECO splits it from commit ``fca1304``, but
-       that route has not yet finished (run record "Top: slew ECO on run
-       021's route")
+Sign-off of both levels has no open row, and ``signoff/pending`` is empty.
+The top's last miss, slew at FF on the loads of ``net10484`` (a ``BUFx10``
+from placement's repair driving 45 AOI22 inputs in the band's west end), was
+closed by the ECO's split of that net (run record "Top: slew ECO route,
+second try").
 
 Flat timing of the whole hierarchy on the same netlists (``make
-flat-timing``) passes: setup +13.4 ps at SS and hold +5.3 ps at FF, in both
+flat-timing``) passes: setup +14.7 ps at SS and hold +5.1 ps at FF, in both
 modes, with no path inside a tile missing.

@@ -29,6 +29,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 020-top-vt-eco           sign-off (OPEN)    0     0       +1.4     0        0     5,140
 021-top-clock-leaves     sign-off (FAIL)    0     0       +2.6     0        0     5,150
 022-top-slew-eco         ECO route, stopped --    --      --       --       --    --
+023-top-slew-eco-second  sign-off (PASS)    0     0       +2.8     0        0     5,150
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -53,3 +54,6 @@ Run 021's sign-off failed only on two rows of ``signoff/pending`` that no
 longer had a miss; its one real miss is slew at FF on one net.
 Run 022 split run 021's one slew net in the ECO; its route stopped twice on
 DRT-1231 and the third attempt ended with the session, so it has no figures.
+Run 023 routed that split at its second attempt and gave SIGNOFF PASS; its
+DRC figure is the router's count after the ECO's route, which sign-off's deck
+confirmed on its windows.

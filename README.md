@@ -12,43 +12,34 @@ the read network and the interfaces.
 
 ## State
 
-The design is **not signed off**. The RTL is frozen at commit `f9ea8e3`.
+Both levels give **SIGNOFF PASS** in the sign-off command, and the project's
+own checks pass on the final netlists. The RTL is frozen at commit `f9ea8e3`.
 
-The figures below come from run 021 (run record "Top: leaf clock buffers on
-their registers"), whose top was built with the flow of commit `d22f09a` from
-run 018's tile and placement: leaf clock buffers
-moved onto their registers after the tree, the port constraints read again
-after each clock edit, scan-in port buffers kept by the scan reorder, the
-port-register and clock-pin step at global route, slew repaired to 25% under
-the limit there, one detailed route, and an ECO that only swaps cells between
-threshold-voltage flavours.
-
-The flow has changed since, in its ECO stage only (commit `fca1304`): a data
-net still over its slew limit after the swaps is split at its far loads and
-the ECO routes again, in attempts that clear the nets around pins that have
-stopped ECO routes before. Run 022 (run record "Top: slew ECO on run 021's
-route") applied it to run 021's route: it split the one open net, but its
-route stopped twice on DRT-1231 at untouched slice flops and its third
-attempt ended with the session, so no figure comes from that flow yet.
+The figures below come from run 023 (run record "Top: slew ECO route, second
+try"), whose top was built with the flow of commit `8824e0d` from run 018's
+tile and placement and run 021's route: leaf clock buffers moved onto their
+registers after the tree, the port-register and clock-pin step at global
+route, slew repaired to 25% under the limit there, one detailed route, and an
+ECO that swaps cells between threshold-voltage flavours, splits the one net
+still over its slew limit, routes again and swaps once more.
 
 - The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
   +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
-  in runs 017 and 018 with the same figures, and signed off again in run 021.
-- The top's sign-off in run 021 leaves one miss. Setup (+15.9 ps),
-  hold at every corner, the clock checks (port-register skew and clock
-  slew), port buffers, DRC, LVS, routing, parasitics, IR drop (1.21% on
-  VDD) and the gate-level simulations pass. One row is open: slew at FF on
-  the eleven loads of one 45-load net, up to 0.326 ns against 0.32, which no
-  flavour or size of its driver fixes. Run 020's open rows for hold, clocks
-  and port buffers are closed, and their rows are gone from
-  `signoff/pending`.
-- Flat timing of the whole hierarchy passes (setup +13.4 ps at SS, hold
-  +5.3 ps at FF, both modes), and so do the own checks on the final netlists.
-- The full sign-off run gave SIGNOFF FAIL only because `signoff/pending`
-  still held the two closed rows. With them removed, a run of the slack,
-  clocks and electrical groups passes the first two and leaves electrical
-  open on the FF slew alone. The top is therefore not signed off until the
-  ECO's split of that net is routed and the top signed off again.
+  in runs 017 and 018 with the same figures, and signed off again in run 021
+  on the database that run 023 uses.
+- The top `rgf_top` gives **SIGNOFF PASS** in run 023 (setup +15.8 ps, hold
+  +2.8 ps at FF), and `signoff/pending` is empty.
+- Flat timing of the whole hierarchy passes (+14.7 ps at SS, +5.1 ps at
+  FF, both modes), and so do the own checks on the final netlists.
+- Not shown: one `make signoff` call from a clean checkout has never run to
+  its end. With the ECO's split it takes about 8.5 hours of build and checks,
+  more than one working session, and every stage of it was run in separate
+  calls (runs 018, 021 and 023). In run 023 the ECO's second round of swaps
+  was run by the rule's own command on the converged route, and the stage
+  was then marked done, rather than routed again under the new rule.
+- The ECO's route stopped once on DRT-1231 at an untouched scan pin, as in
+  runs 017 and 022; the cause is not known, and a rebuild may meet a new pin
+  (see the run record).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,26 +55,27 @@ attempt ended with the session, so no figure comes from that flow yet.
 | tile clock | balanced tree behind the root gate | 263 to 305 ps at SS, skew 42.5 ps | `make tile-clock-report`, 017 |
 | coverage | 90% of lines and branches | 100% and 100% (top and tile) | CI `coverage-top`, `coverage-tile` |
 | mutants | at least 85% (70% control) | top 28/30 and 17/20, tile 30/30 and 16/20 | CI `function-top`, `function-tile` |
-| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 021 |
+| top outline | about 1.6:1, channels at most 12 um, at most 131,500 um2 | 1.59:1, 11.95 um, 131,334 um2 | top sign-off, 023 |
 | top global route | no overflow | 0 overflow, 748,151 um | 021 |
-| top detailed route | no marker | 0 router markers; the ECO changes no wire | 021 |
-| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +15.9 ps | top sign-off, 021 |
-| top hold, routed | 8 ps uncertainty, at every corner | +2.6 ps at FF, +8.9 ps at SS, +8.3 ps at TT | top sign-off, 021 |
-| top shift mode at SS | 10 ns | +4.98 ns | top sign-off, 021 |
-| top slew, capacitance | Liberty limits, a buffer at every port | slew at FF up to 0.326 ns on the 11 loads of one net (pending), SS and TT met; capacitance met; every port buffered | top sign-off, 021 |
-| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 23.6 ps at SS (0 of 239 over), clock slew at most 44.5 ps at TT; mean arrival 605 ps at SS | top sign-off, 021 |
-| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 021 |
-| top static IR drop | 2.2% | 1.21% on VDD, 0.95% on VSS | top sign-off, 021 |
-| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup +13.4 ps at SS, hold +5.3 ps at FF, shift setup +4.98 ns; no miss | `make flat-timing`, 021 |
-| SLVT share | at most 32% | 10.34% | `make cells-share`, 021 |
-| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 021 |
-| idle power ratio | at most 15% | 4.72% (7.11 mW idle, 150.4 mW full load) | `make power-ratio`, 021 |
-| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile`, `make scan-shift-top`, 021 |
+| top detailed route | no marker | 0 router markers in the route stage and in the ECO's route | 021, 023 |
+| top setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +15.8 ps | top sign-off, 023 |
+| top hold, routed | 8 ps uncertainty, at every corner | +2.8 ps at FF, +9.0 ps at SS, +9.1 ps at TT | top sign-off, 023 |
+| top shift mode at SS | 10 ns | +4.98 ns | top sign-off, 023 |
+| top slew, capacitance | Liberty limits, a buffer at every port | met at every corner (worst 0.312 ns at SS); capacitance met; every port buffered | top sign-off, 023 |
+| top clocks | port registers within 45.5 ps of the mean, clock pins at most 60 ps at TT | port skew 23.6 ps at SS (0 of 239 over), clock slew at most 44.5 ps at TT; mean arrival 605 ps at SS | top sign-off, 023 |
+| top DRC, LVS | clean | clean (deck on 267 of 1,334 windows) | top sign-off, 023 |
+| top static IR drop | 2.2% | 1.21% on VDD, 0.95% on VSS | top sign-off, 023 |
+| flat timing, whole hierarchy | setup at SS, hold at FF, both modes | setup +14.7 ps at SS, hold +5.1 ps at FF, shift setup +4.98 ns; no miss | `make flat-timing`, 023 |
+| SLVT share | at most 32% | 10.34% | `make cells-share`, 023 |
+| gated flops | at least 95% | 99.8% tile, 98.9% top, 99.6% in all | `make cells-share`, 023 |
+| idle power ratio | at most 15% | 4.72% (7.11 mW idle, 150.4 mW full load) | `make power-ratio`, 023 |
+| scan chains | at most 600 flops, one clock each | tile 5 x 327 and 1 x 326; top 14 x 482, 1 x 476 and 1 x 86 (pclk); 38,686 flops shifted | `make scan-shift-tile` 021, `make scan-shift-top` 023 |
 | four-state reset | no control output unknown | none unknown | CI `reset-x` |
 
-Run 021's figures come from the databases built with the flow of commit
-`d22f09a` (its tile and placement from run 018). The top has 31,926 cells of
-its own in its final netlist and the whole design 309,654, against the plan's estimate of
+Run 023's figures come from the databases built with the flow of commit
+`8824e0d` (its tile and placement from run 018, its route from run 021). The
+top has 31,927 cells of its own in its final netlist and the whole design
+309,655, against the plan's estimate of
 370,000 (run record "Cell counts and the tile count").
 
 ## Building and testing
@@ -114,7 +106,7 @@ beside its sign-off. It takes hours and is not part of CI.
 `make handoff` copies the hand-off views of both levels (GDS, netlist, SPEF,
 SDC, LEF, Liberty per corner) into `build/handoff`.
 
-The hand-off views of run 021 (flow of commit `d22f09a`) are built by
+The hand-off views of run 023 (flow of commit `8824e0d`) are built by
 `make handoff` into `build/handoff/rgf_tile` and `build/handoff/rgf_top`:
 GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session,
 propagated clocks, no port drivers; the top's typical view reads the SRAM's
@@ -147,8 +139,13 @@ and the hand-off views). One `make signoff` call therefore comes to about
 6 hours at this pace, more than the five hours it is meant to fit in. In run
 022 the ECO's extraction, swaps and split took 10 minutes, and each attempt
 of its route (twelve threads) 45 minutes for the first iteration and 47 for
-the second before it stopped on DRT-1231; with a split, the ECO adds a route
-of about 3 hours to that total.
+the second before it stopped on DRT-1231. In run 023 the ECO's extraction,
+swaps and split took 6 minutes, its first route attempt 1 h 52 min before it
+stopped on DRT-1231, its second 2 h 20 min (twelve threads), the second
+round of swaps 3 and finish 9; the top's sign-off took 53 (twelve jobs,
+beside the own checks and the hand-off views) and flat timing 14. With a
+split, one `make signoff` call therefore comes to about 9 hours, or 11 with
+one DRT-1231 stop.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
