@@ -75,9 +75,9 @@ after a split's route (commit ``ae7f36f``). They swapped two cells::
 The first is a hold swap and the second the slew swap, with no change to any
 wire. The second swap round was run in this build folder by the rule's own
 command on the converged route, and the stage's stamp was then set to the new
-rule's name. The route itself was not run again under that rule, which would
+rule's name. The route itself was not run again under that rule. It is expected to
 give the same route at its first attempt (same database, same cleared pins,
-twelve threads).
+twelve threads), but that was not tried.
 
 Top sign-off
 ------------
