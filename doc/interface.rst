@@ -30,7 +30,7 @@ apb_pslverr         1     out pclk
 irq                 1     out pclk  level, high while an enabled interrupt is pending
 scan_en             1     in        scan shift enable (0 in func)
 test_mode           1     in        forces every clock gate open (0 in func)
-scan_in             112   in        scan chain inputs: 6 per tile, then 16 of the top
+scan_in             112   in        scan chain inputs: 6 per tile, then 16 of the top. Chains are stitched only in the laid-out build (TILES = 16)
 scan_out            112   out       scan chain outputs, same order
 =================== ===== === ===== ==============================================
 
@@ -71,8 +71,11 @@ access takes these numbers of pclk cycles, counting the setup phase:
      - 6
    * - access refused by the bridge around a reset
      - 2 to 4
+   * - access in flight when ``rst_n`` falls alone
+     - 4 to 6
 
-The request to the engine side rises one pclk edge after the setup phase.
+The request to the engine side rises at the pclk edge after the one that
+samples the setup phase.
 Back to back, the bridge also waits for the previous acknowledge to fall, which
 takes the same time, so back-to-back accesses are no slower. A refusal for an
 unmapped address or a busy engine comes from the register block and takes the
@@ -186,8 +189,7 @@ are named by their ``+test`` argument.
      - ``reset_start`` (each reset in each pclk cycle of a START write)
    * - Access while ``rst_n`` is low and ``pclk`` runs
      - PSLVERR and no effect, answered by the bridge in 2 to 4 cycles by the
-       rule in "Resets". This row first gave 2 cycles throughout and
-       was corrected after ``reset_clk`` failed on it.
+       rule in "Resets".
      - ``reset_clk`` passes (setup phases at the first and second pclk edge
        after falls early in a pclk cycle, and at the first three after a fall
        just before a pclk edge)
@@ -302,13 +304,16 @@ does a tile whose TLAST is missing, however many beats are discarded.
 ``s_axis_tready`` is 1 only while a job is running, the job still expects
 input tiles and the next-input buffer is free, or while beats are being
 discarded. Beats are discarded even after the job has taken all its tiles.
+A discarded partial tile does not count toward JOB_TILES, so the job waits
+for a further whole tile. Only ``rst_n`` ends a job early.
 
 Input back-pressure comes from the next-input buffer. After the last beat of a
 tile, ``s_axis_tready`` stays 0 until the engine takes that tile as its current
 input, which happens when it starts pass 1 of it. In sustained operation this
 is once every frame tile time (about 6,120 cycles at 16 tiles), and the fetcher
 sends the 1,444 beats of the next tile in between. The fetcher may drop TVALID
-between any two beats.
+between any two beats. With the output held off, at most four input tiles are
+taken and not yet fully sent.
 
 Output tiles
 ------------
@@ -354,13 +359,15 @@ the third edge on.
 ``presetn`` alone
   The APB side returns to idle, and ``irq`` and ``apb_pready`` are 0 from the
   second pclk edge after ``presetn`` falls until the reset ends. An access
-  waits during the reset and then completes with PSLVERR. The engine and its
-  registers keep running. An access whose setup phase began before
-  ``presetn`` fell may or may not take effect, whatever its response. One
-  whose setup phase begins after the fall never takes effect.
+  waits during the reset and completes with PSLVERR at the fourth pclk edge
+  after ``presetn`` rises, and ``irq`` follows the interrupt level from that
+  edge on. The engine and its registers keep running. An access whose setup
+  phase began before ``presetn`` fell may or may not take effect, whatever
+  its response. One whose setup phase begins after the fall never takes
+  effect.
 
 APB accesses around a reset
-  An access whose setup phase is sampled while either reset pin is low, or
+  An access whose setup phase begins while either reset pin is low, or
   at the first pclk edge after either reset pin rises, completes with
   PSLVERR and has no effect. An access that starts 8 or more pclk cycles
   after both resets have risen completes normally. Between these, either
@@ -394,6 +401,10 @@ Counting the setup phase, such a refusal takes these numbers of pclk cycles:
    * - the last pclk edge before the engine side goes into reset, if that edge
        comes after ``rst_n`` falls
      - 4
+
+The table holds once the bridge has seen the engine side alive, up to 3 pclk
+cycles after ``rst_n`` rises. Before that, every access is refused in 2
+cycles.
 
 The engine side thus goes into reset two to three clk cycles after ``rst_n``
 falls, depending on the phase of clk. When ``rst_n`` falls more than three clk
