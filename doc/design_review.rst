@@ -65,8 +65,8 @@ load, scan and idle power, and found no fault.
      - A tile's root clock gate starts closed from a random state and stays
        closed during reset, so the tile leaves reset out of step.
      - serious
-     - Every clock gate is forced open while its domain is in reset, inside
-       ``rgf_clock_gate``.
+     - Every clock gate in front of registers with a reset is forced open
+       while its domain is in reset, inside ``rgf_clock_gate``.
      - bench runs ``reset_random`` (both resets from a random state, then
        a checked frame tile); sign-off's gate-level simulation from random
        and all-ones starts (tile signed off, run record "Tile: clock tree,

@@ -199,7 +199,8 @@ are named by their ``+test`` argument.
      - ``reset_apb``
    * - Access in flight when ``rst_n`` falls
      - The order is free, and the response is OKAY or PSLVERR. It is never
-       carried out after the reset, and the reset clears what it wrote.
+       carried out after the reset, and the reset clears what it wrote. A
+       read answered OKAY returns the value of its access cycle.
      - ``reset_clk``, ``reset_start``
    * - Access in flight when ``presetn`` falls
      - The order is free. It may or may not take effect, whatever its

@@ -293,8 +293,10 @@ domain and does not change between clock edges. The synchronized reset
 asserts at the second clock edge after the pin falls. Transfers at the first
 and second edges complete normally, and from the third edge, where the
 domain's flops are reset, none completes. Every clock gate is open while its
-domain is in reset. Each reset must be held for at least 4 pclk cycles
-(40 ns).
+domain is in reset, except the gate of the APB bridge's response words. Those
+have no reset and load only when an access is done, so a response that the
+pclk side may still complete keeps its value through a reset of ``clk``. Each
+reset must be held for at least 4 pclk cycles (40 ns).
 
 The modes are ``func`` and ``shift``. In shift both clocks run at 100 MHz,
 ``scan_en`` and ``test_mode`` are 1 and every clock gate is open. Scan flops

@@ -271,24 +271,23 @@ module rgf_apb_bridge (
   assign acc_wdata = access_wdata;
 
   // clk side: response registers
+  // The response words have no reset and their gate stays shut in reset, so
+  // they load only with acc_done. The pclk side still sees the acknowledge
+  // for two pclk edges after rst_n clears it, and may complete the access
+  // with these words then.
   logic response_gclk;
 
   rgf_clock_gate u_response_gate (
     .clk      (clk),
     .enable   (acc_done),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .test_mode(test_mode),
     .gclk     (response_gclk)
   );
 
   always_ff @(posedge response_gclk) begin
-    if (!rst_n) begin
-      response_data  <= '0;
-      response_error <= 1'b0;
-    end else begin
-      response_data  <= acc_rdata;
-      response_error <= acc_error;
-    end
+    response_data  <= acc_rdata;
+    response_error <= acc_error;
   end
 
 endmodule
