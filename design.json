@@ -70,7 +70,8 @@
       "+test=reset_apb",
       "+test=reset_start",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=reset_read"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1580,6 +1580,87 @@
     run_case(random_below(CASES));
   endtask
 
+  // One read with rst_n at its minimum length falling fall_ns after the
+  // read's setup phase begins
+  task automatic read_against_reset(logic [11:0] address, real fall_ns, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    int first_setup;
+
+    first_setup = apb_setup_count;
+    fork
+      apb_access(0, address, 0, rdata, error, aborted);
+      begin
+        wait (apb_setup_count != first_setup);
+        #(fall_ns);
+        pulse_reset(1, 0, MIN_RESET_NS);
+      end
+    join
+    check(!aborted, $sformatf("read of %03h aborted with presetn high", address));
+  endtask
+
+  // rst_n in every part of a read, from its setup phase to its completion.
+  // INFO and JOB_TILES take turns at 0.5 ns steps of the fall, so each is
+  // read at 1 ns steps and the run stays short.
+  task automatic test_reset_read();
+    logic [11:0] addresses [2] = '{ADDR_INFO, ADDR_JOB_TILES};
+    logic [31:0] values [2] = '{INFO_VALUE, 32'h0000_65C9};
+    string names [2] = '{"INFO", "JOB_TILES"};
+    int okay_count [2] = '{0, 0};
+    int refused_count [2] = '{0, 0};
+    int wrong_count [2] = '{0, 0};
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    real span_ns;
+    real fall_ns;
+    int turn;
+
+    // Length of an undisturbed read
+    write_register(ADDR_JOB_TILES, values[1]);
+    apb_access(0, ADDR_JOB_TILES, 0, rdata, error, aborted);
+    check(!aborted && !error && rdata == values[1],
+          $sformatf("undisturbed JOB_TILES read: %s, %08h", error ? "PSLVERR" : "OKAY", rdata));
+    check_access_cycles(6, "an undisturbed JOB_TILES read");
+    span_ns = PCLK_NS * apb_access_cycles;
+    wait_pclk(2);
+
+    for (int step = 0; 0.25 + 0.5 * step < span_ns; step++) begin
+      turn = step % 2;
+      fall_ns = 0.25 + 0.5 * step;
+
+      // Every rst_n clears JOB_TILES
+      if (addresses[turn] == ADDR_JOB_TILES) begin
+        write_register(ADDR_JOB_TILES, values[turn]);
+      end
+
+      read_against_reset(addresses[turn], fall_ns, rdata, error);
+      if (error) begin
+        refused_count[turn]++;
+      end else begin
+        okay_count[turn]++;
+        if (rdata !== values[turn]) begin
+          wrong_count[turn]++;
+          $display("%s read with rst_n falling %0.2f ns after its setup phase: OKAY with %08h, expected %08h",
+                   names[turn], fall_ns, rdata, values[turn]);
+        end
+      end
+
+      // Normal accesses again from 8 pclk cycles after the rise
+      wait_pclk(8);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      $display("%s reads with rst_n falling in flight: %0d OKAY, %0d PSLVERR", names[i], okay_count[i],
+               refused_count[i]);
+      check(wrong_count[i] == 0, $sformatf("%0d of %0d %s reads answered OKAY returned a value other than %08h",
+                                           wrong_count[i], okay_count[i], names[i], values[i]));
+    end
+
+    // The last reset cleared JOB_TILES
+    check_register(ADDR_JOB_TILES, 0);
+    check_register(ADDR_INFO, INFO_VALUE);
+  endtask
+
   // Clocks
   task automatic run_clk();
     real high_ns;
@@ -1622,6 +1703,7 @@
       "reset_apb": return 80000.0;
       "reset_start": return 60000.0;
       "reset_random": return 120000.0;
+      "reset_read": return 40000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1743,6 +1825,7 @@
       "reset_apb": test_reset_apb();
       "reset_start": test_reset_start();
       "reset_random": test_reset_random();
+      "reset_read": test_reset_read();
       default: bench_fail({"unknown test ", test_name});
     endcase
 
