@@ -100,7 +100,7 @@ the top and 0.8% to the tile, with every SRAM taken at 3 mW:
 ========== ========= ================================== =======================================================
 level      share     measured                           run record
 ========== ========= ================================== =======================================================
-rgf_top    2.2%      1.21% on VDD (8.5 mV)              "Top: leaf clock buffers on their registers"
+rgf_top    2.2%      1.21% on VDD (8.5 mV)              "Top: slew ECO route, second try"
 rgf_tile   0.8%      0.33% (2.3 mV)                     "Tile: the 58% outline"
 ========== ========= ================================== =======================================================
 
@@ -267,9 +267,9 @@ signal.
 
 ``make scan-shift-top`` shifted all 112 chains on the final netlists,
 38,686 flops in all, each clock's chains with only that clock running (run
-record "Top: clock nets split, chains by clock leaf"). Shifting both clocks'
-chains together is timed in the shift mode but has not been simulated. The
-top's sign-off gives +5.03 ns of setup at SS in shift mode. After the clock
+record "Top: slew ECO route, second try"). Shifting both clocks' chains
+together is timed in the shift mode but has not been simulated. The top's
+sign-off gives +4.98 ns of setup at SS in shift mode. After the clock
 tree the top's chains are put in order again leaf by leaf inside each clock
 group. The order along a chain is therefore that of the netlist, not of the
 placement.
@@ -329,8 +329,8 @@ top's measured arrival. The functional file holds ``scan_en`` and
 and the timing that was signed off is read that way. Without it the two are
 free, as in the flow, and ``6_final.sdc`` is that reading.
 
-``make handoff`` ran on the databases of run record "Top: threshold-voltage
-ECO on the padded route" and wrote every view above. The views have not been
+``make handoff`` ran on the databases of run record "Top: slew ECO route,
+second try" and wrote every view above. The views have not been
 read back by a chip flow.
 
 Power
@@ -350,7 +350,7 @@ sustained ``workload`` run (four frame tiles back to back), and idle is the
      - run record
    * - standard cells at full load, tiles and top
      - 150.4 mW
-     - "Top: leaf clock buffers on their registers" (``make power-ratio``)
+     - "Top: slew ECO route, second try" (``make power-ratio``)
    * - standard cells in idle
      - 7.11 mW
      - same
