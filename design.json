@@ -70,8 +70,7 @@
       "+test=reset_apb",
       "+test=reset_start",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2",
-      "+test=reset_read"
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -201,7 +201,8 @@ are named by their ``+test`` argument.
      - The order is free, and the response is OKAY or PSLVERR. It is never
        carried out after the reset, and the reset clears what it wrote. A
        read answered OKAY returns the value of its access cycle.
-     - ``reset_clk``, ``reset_start``, ``reset_read``
+     - ``reset_clk`` (reads of INFO and JOB_TILES with the fall in 0.5 ns
+       steps across the access), ``reset_start``
    * - Access in flight when ``presetn`` falls
      - The order is free. It may or may not take effect, whatever its
        response.

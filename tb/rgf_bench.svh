@@ -1292,6 +1292,10 @@
     expect_tile(WORKLOAD + 2, 1);
     start_job(1);
     finish_job();
+
+    // Reads with rst_n falling anywhere in the access
+    wait_pclk(8);
+    reads_across_reset();
   endtask
 
   // presetn alone in mid-traffic: the engine keeps running
@@ -1601,7 +1605,7 @@
   // rst_n in every part of a read, from its setup phase to its completion.
   // INFO and JOB_TILES take turns at 0.5 ns steps of the fall, so each is
   // read at 1 ns steps and the run stays short.
-  task automatic test_reset_read();
+  task automatic reads_across_reset();
     logic [11:0] addresses [2] = '{ADDR_INFO, ADDR_JOB_TILES};
     logic [31:0] values [2] = '{INFO_VALUE, 32'h0000_65C9};
     string names [2] = '{"INFO", "JOB_TILES"};
@@ -1699,11 +1703,10 @@
       "backpressure": return 80000.0;
       "tlast": return 80000.0;
       "registers": return 60000.0;
-      "reset_clk": return 80000.0;
+      "reset_clk": return 110000.0;
       "reset_apb": return 80000.0;
       "reset_start": return 60000.0;
       "reset_random": return 120000.0;
-      "reset_read": return 40000.0;
       default: return 1000.0;
     endcase
   endfunction
@@ -1825,7 +1828,6 @@
       "reset_apb": test_reset_apb();
       "reset_start": test_reset_start();
       "reset_random": test_reset_random();
-      "reset_read": test_reset_read();
       default: bench_fail({"unknown test ", test_name});
     endcase
 
