@@ -132,7 +132,8 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 
 # Timing ECO on the routed database, which rewrites 5_route.odb. The swaps
 # between threshold-voltage flavours leave the wires as routed. A net that is
-# still over its slew limit after them is split, and only then does the ECO
+# still over its slew limit after them is split or given a repeater, and an
+# endpoint still short of hold gets hold buffers, and only then does the ECO
 # route again, in attempts that each start a session of their own (DRT-1231).
 # The pins that stopped earlier ECO routes are cleared from the first attempt.
 # The swaps then run again on the new route, since a net a fraction of a

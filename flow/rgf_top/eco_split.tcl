@@ -1,15 +1,20 @@
-# Slew ECO on the routed top: nets over their slew limit are split
+# Buffer ECO on the routed top: what the swaps leave over its slew limit or
+# short of hold gets new buffers
 
 # A net whose far loads stay over their slew limit after the swaps has too
 # much wire for any driver, so a threshold-voltage swap cannot mend it. Its
 # loads over three quarters of the limit go to a new buffer, the driver's own
 # cell, placed at their centre. Run 021 left one such net (net10484, a
 # placement repair buffer driving 45 AOI22 inputs up to 36 um away, 0.326 ns
-# at FF against 0.32 ns).
+# at FF against 0.32 ns). When every load is far, as on a long wire to a single
+# tile scan input, the new buffer goes halfway between the driver and the
+# loads and takes them all. A hold endpoint still under its margin gets buffers
+# in front of it, like those of the flow's hold repair, one at a time until
+# the estimate meets the margin.
 #
-# Only the new buffer moves, the nets it touches and those of the cells beside
-# it lose their wires, and eco_route.tcl routes them again. With no net to
-# split, the stage writes no database and the swapped one stands.
+# Only the new buffers move, the nets they touch and those of the cells beside
+# them lose their wires, and eco_route.tcl routes them again. With nothing to
+# mend, the stage writes no database and the swapped one stands.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -50,7 +55,17 @@ foreach line [split $text "\n"] {
   dict set nets [get_full_name $net] $limit
 }
 puts "ECO split: [dict size $nets] nets over their slew limit"
-if {[dict size $nets] == 0} {
+
+# Hold endpoints, with the test controls free as in the swaps
+set hold_margin 5
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_limit 4
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+  lappend hold_pins [get_property $path_end endpoint]
+}
+puts "ECO split: [llength $hold_pins] endpoints under $hold_margin ps of hold"
+if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   set file [open $result_file w]
   puts $file 0
   close $file
@@ -91,17 +106,42 @@ dict for {name limit} $nets {
       incr sum_y $y
     }
   }
-  if {[llength $far] < 2 || [llength $far] == [llength $loads]} {
+  if {[llength $far] == 0 || ([llength $far] == 1 && [llength $loads] > 1)} {
     error "ECO split: $name has [llength $loads] loads, [llength $far] over [expr {$load_share * $limit}] ps; no split rule for it"
   }
   set x [expr {$sum_x / [llength $far] / 1000.0}]
   set y [expr {$sum_y / [llength $far] / 1000.0}]
+  if {[llength $far] == [llength $loads]} {
+    lassign [pin_location $driver] driver_x driver_y
+    set x [expr {($x + $driver_x / 1000.0) / 2}]
+    set y [expr {($y + $driver_y / 1000.0) / 2}]
+  }
   insert_buffer -buffer_cell $master -net $name -load_pins $far -location [list $x $y] \
     -buffer_name eco_split_$count -net_name eco_split_net_$count
   puts [format "ECO split: %s, %d of %d loads to eco_split_%d (%s) at %.2f %.2f um" \
     $name [llength $far] [llength $loads] $count $master $x $y]
   lappend split_nets $name
   incr count
+}
+
+set hold_nets {}
+foreach endpoint $hold_pins {
+  set name [get_full_name $endpoint]
+  lassign [pin_location $endpoint] x y
+  for {set added 0} {$added < $hold_limit && [get_property $endpoint slack_min] < $hold_margin} {incr added} {
+    set net [get_nets -of_objects $endpoint]
+    set before_slack [get_property $endpoint slack_min]
+    insert_buffer -buffer_cell $hold_cell -load_pins $endpoint \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    puts [format "ECO split: %s hold %.1f ps, eco_hold_%d in front, %.1f ps estimated" \
+      $name $before_slack $count [get_property $endpoint slack_min]]
+    dict set hold_nets [get_full_name $net] [sta::sta_to_db_net $net]
+    incr count
+  }
+  if {[get_property $endpoint slack_min] < $hold_margin} {
+    error "ECO split: $name still under $hold_margin ps of hold after $hold_limit buffers"
+  }
 }
 
 # Only the new buffers move. One free site beside each keeps its
@@ -141,6 +181,7 @@ set touched {}
 foreach name $split_nets {
   dict set touched $name [$block findNet $name]
 }
+set touched [dict merge $touched $hold_nets]
 foreach inst $changed {
   set box [$inst getBBox]
   foreach other [$block getInsts] {
