@@ -8,9 +8,8 @@
 # placement repair buffer driving 45 AOI22 inputs up to 36 um away, 0.326 ns
 # at FF against 0.32 ns). When every load is far, as on a long wire to a single
 # tile scan input, the new buffer goes halfway between the driver and the
-# loads and takes them all. A hold endpoint still under its margin gets buffers
-# in front of it, like those of the flow's hold repair, one at a time until
-# the estimate meets the margin.
+# loads and takes them all. A hold endpoint still under its margin gets
+# buffers in front of it, like those of the flow's hold repair.
 #
 # Only the new buffers move, the nets they touch and those of the cells beside
 # them lose their wires, and eco_route.tcl routes them again. With nothing to
@@ -124,24 +123,34 @@ dict for {name limit} $nets {
   incr count
 }
 
+# Hold buffers
+# A buffer inserted at the endpoint takes the end of the routed wire, whose
+# extracted parasitics then no longer reach it, so the timing after the
+# insertion leaves that wire out. The number of buffers therefore comes from
+# the routed slack and the buffer's delay at FF with one short load (11 ps),
+# and the endpoint must have the setup slack for their delay at SS.
+set hold_step 10
+set hold_setup_cost 30
+set setup_margin 10
 set hold_nets {}
 foreach endpoint $hold_pins {
   set name [get_full_name $endpoint]
+  set slack [get_property $endpoint slack_min]
+  set buffers [expr {int(ceil(($hold_margin - $slack) / double($hold_step)))}]
+  set setup_slack [get_property $endpoint slack_max]
+  if {$buffers > $hold_limit || $setup_slack < $buffers * $hold_setup_cost + $setup_margin} {
+    error [format "ECO split: %s hold %.1f ps, setup %.1f ps; %d buffers do not fit" $name $slack $setup_slack $buffers]
+  }
   lassign [pin_location $endpoint] x y
-  for {set added 0} {$added < $hold_limit && [get_property $endpoint slack_min] < $hold_margin} {incr added} {
-    set net [get_nets -of_objects $endpoint]
-    set before_slack [get_property $endpoint slack_min]
+  set net [get_nets -of_objects $endpoint]
+  dict set hold_nets [get_full_name $net] [sta::sta_to_db_net $net]
+  for {set added 0} {$added < $buffers} {incr added} {
     insert_buffer -buffer_cell $hold_cell -load_pins $endpoint \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-    puts [format "ECO split: %s hold %.1f ps, eco_hold_%d in front, %.1f ps estimated" \
-      $name $before_slack $count [get_property $endpoint slack_min]]
-    dict set hold_nets [get_full_name $net] [sta::sta_to_db_net $net]
     incr count
   }
-  if {[get_property $endpoint slack_min] < $hold_margin} {
-    error "ECO split: $name still under $hold_margin ps of hold after $hold_limit buffers"
-  }
+  puts [format "ECO split: %s hold %.1f ps, setup %.1f ps, %d buffers in front" $name $slack $setup_slack $buffers]
 }
 
 # Only the new buffers move. One free site beside each keeps its
