@@ -19,6 +19,12 @@ route". The top's figures are those of run record "Top: slew ECO route,
 second try". A figure given with an earlier run record was measured on the
 first, larger outline and is marked so where it still stands.
 
+Those top figures are of the RTL before commit ``d9b92d7``, which keeps the
+APB bridge's response words through a reset of ``clk`` (see the row "Access
+in flight when ``rst_n`` falls" of the interface). The layout of the current
+RTL, run record "Top: the bridge's response fix, rebuilt from a clean
+folder", has not reached sign-off, so the current RTL is not signed off.
+
 Outline
 -------
 

@@ -12,40 +12,52 @@ the read network and the interfaces.
 
 ## State
 
-Both levels give **SIGNOFF PASS** in the sign-off command, and the project's
-own checks pass on the final netlists. The RTL is frozen at commit `f9ea8e3`.
+The RTL changed at commit `d9b92d7`: the APB bridge's response words no
+longer take `rst_n`, so a read in flight when `rst_n` falls is answered with
+PSLVERR or with the value of its access cycle, never OKAY with cleared data
+(bench run `reset_clk`, which fails on the RTL before the change). Before
+that change the RTL had been frozen at commit `f9ea8e3`.
+
+**The current RTL is not signed off.** Its layout is run 024 (run record
+"Top: the bridge's response fix, rebuilt from a clean folder"), built from an
+empty build folder. Its tile gives **SIGNOFF PASS** with the figures of runs
+017 and 018. Its top reached detailed route with 0 markers. The ECO stage
+then had more to mend than in earlier runs (four nets over the slew limit and
+two hold misses after the swaps) and needed two new rules for it. The route
+of its eleven new buffers stopped twice on DRT-1231 at untouched pins and had
+not finished when the session ended, so the top has no sign-off of the
+current RTL. `signoff/pending` holds the top's `rtl` and `gatesim` checks,
+which the last signed-off database cannot pass on the current RTL.
 
 The figures below come from run 023 (run record "Top: slew ECO route, second
-try"), whose top was built with the flow of commit `8824e0d` from run 018's
-tile and placement and run 021's route: leaf clock buffers moved onto their
-registers after the tree, the port-register and clock-pin step at global
-route, slew repaired to 25% under the limit there, one detailed route, and an
-ECO that swaps cells between threshold-voltage flavours, splits the one net
-still over its slew limit, routes again and swaps once more.
+try"), the last signed-off layout, of the RTL at `f9ea8e3`. Its top was built
+with the flow of commit `8824e0d` from run 018's tile and placement and run
+021's route: leaf clock buffers moved onto their registers after the tree,
+the port-register and clock-pin step at global route, slew repaired to 25%
+under the limit there, one detailed route, and an ECO that swaps cells
+between threshold-voltage flavours, splits the one net still over its slew
+limit, routes again and swaps once more.
 
 - The tile `rgf_tile` (46.656 x 93.42 um) gives **SIGNOFF PASS** (setup
-  +11.5 ps, hold +6.7 ps, 58.4% utilization), built twice from a clean folder
-  in runs 017 and 018 with the same figures, and signed off again in run 021
-  on the database that run 023 uses.
-- The top `rgf_top` gives **SIGNOFF PASS** in run 023 (setup +15.8 ps, hold
-  +2.8 ps at FF), and `signoff/pending` is empty.
-- Flat timing of the whole hierarchy passes (+14.7 ps at SS, +5.1 ps at
-  FF, both modes), and so do the own checks on the final netlists.
+  +11.5 ps, hold +6.7 ps, 58.4% utilization), built three times from a clean
+  folder in runs 017, 018 and 024 with the same figures.
+- The top `rgf_top` gave **SIGNOFF PASS** in run 023 (setup +15.8 ps, hold
+  +2.8 ps at FF) on the RTL before the bridge's change.
+- Flat timing of the whole hierarchy passed on run 023 (+14.7 ps at SS,
+  +5.1 ps at FF, both modes), and so did the own checks on its final
+  netlists.
 - Not shown: one `make signoff` call from a clean checkout has never run to
-  its end. With the ECO's split it takes about 8.5 hours of build and checks,
-  more than one working session, and every stage of it was run in separate
-  calls (runs 018, 021 and 023). In run 023 the ECO's second round of swaps
-  was run by the rule's own command on the converged route, and the stage
-  was then marked done, rather than routed again under the new rule.
-- The ECO's route stopped once on DRT-1231 at an untouched scan pin, as in
-  runs 017 and 022; the cause is not known, and a rebuild may meet a new pin
-  (see the run record).
+  its end. Run 024's call stopped in the ECO stage on a net that the split had
+  no rule for, and the rest ran as separate stage calls after the fix.
+- The ECO's route stops on DRT-1231 at an untouched flop pin in most runs
+  (runs 017, 022, 023 and 024), each time at a new pin and in runs 022 to 024
+  in the router's third iteration. The cause is not known (see the run records).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput at 16 tiles | at most 6,120 cycles a frame tile | 6,064 | bench `workload` |
 | throughput at 12 tiles | in proportion (8,160) | 8,067 | `make bench-tiles12` |
-| bit-exact against the model | all cases | 12 of 12 bench runs, RTL and both levels' netlists | `make bench`, sign-off |
+| bit-exact against the model | all cases | 12 of 12 bench runs on the RTL; on run 023's netlists before the bridge's change | `make bench`, sign-off |
 | tile setup at SS, routed | 909 ps, 27 ps uncertainty, 5% OCV | +11.5 ps | tile sign-off, 017 |
 | tile hold at FF, routed | 8 ps uncertainty | +6.7 ps | tile sign-off, 017 |
 | tile shift mode at SS | 10 ns | +3.65 ns | tile sign-off, 017 |
@@ -145,7 +157,12 @@ stopped on DRT-1231, its second 2 h 20 min (twelve threads), the second
 round of swaps 3 and finish 9; the top's sign-off took 53 (twelve jobs,
 beside the own checks and the hand-off views) and flat timing 14. With a
 split, one `make signoff` call therefore comes to about 9 hours, or 11 with
-one DRT-1231 stop.
+one DRT-1231 stop. Run 024 ran on a faster build machine: the tile to its
+views in 32 minutes and its sign-off in 27, the top from synthesis to
+detailed placement in 14, the clock tree in 4, global route in 39 and
+detailed route in 100 (twelve threads). Its ECO's extraction, swaps and
+buffers took 8 minutes, and the two attempts of its route 53 and 40 before
+their stops in the third iteration.
 
 Other targets: `make model` (regenerates `tests/cases`), `make bench`,
 `make tile-views`, `make top-grt`, `make tile-clock-report`,
