@@ -403,4 +403,12 @@ The RTL in ``rtl/`` is frozen as of commit ``f9ea8e3``. Its last changes came
 from the first clock trees and routes of both levels: the tile's wake level
 (DR15) and the table bus through the network slices (DR16). A later change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
-and is listed in this section with that reason. None has been made since.
+and is listed in this section with that reason.
+
+================ ==================================================================
+commit           change and reason
+================ ==================================================================
+``d9b92d7``      The APB bridge's response words lose their reset and load only with
+                 ``acc_done``. A read in flight when ``rst_n`` fell could be answered
+                 OKAY with cleared data (bench run ``reset_clk`` fails without it).
+================ ==================================================================
