@@ -51,7 +51,7 @@ TOP_GRT_INPUTS = flow/rgf_top/route_settings.tcl flow/rgf_top/post_global_route.
 	flow/rgf_top/clock_rebalance.tcl flow/rgf_top/port_clock.tcl
 TOP_ROUTE_INPUTS =
 TOP_ECO_INPUTS = flow/rgf_top/eco_extract.tcl flow/rgf_top/eco_swap.tcl flow/rgf_top/routed_nets.tcl \
-	flow/rgf_top/eco_split.tcl flow/rgf_top/eco_route.tcl flow/rgf_top/eco_route_clear.txt
+	flow/rgf_top/eco_split.tcl flow/rgf_top/eco_route.tcl
 TOP_FINISH_INPUTS = flow/rgf_top/pre_final_report.tcl
 
 TOP_SYNTH_HASH = $(call content_hash,$(TOP_DONT_USE) $(notdir $(TOP_TILE_VIEW_STAMP)),$(TOP_SYNTH_INPUTS))
@@ -133,30 +133,18 @@ $(TOP_ROUTE_STAMP): $(TOP_GRT_STAMP)
 # Timing ECO on the routed database, which rewrites 5_route.odb. The swaps
 # between threshold-voltage flavours leave the wires as routed. A net that is
 # still over its slew limit after them is split or given a repeater, and an
-# endpoint still short of hold gets hold buffers, and only then does the ECO
-# route again, in attempts that each start a session of their own (DRT-1231).
-# The pins that stopped earlier ECO routes are cleared from the first attempt.
-# The swaps then run again on the new route, since a net a fraction of a
-# picosecond inside its slew limit can cross it on the coupling of rerouted
-# neighbours.
-TOP_UNREACHABLE = $(TOP_RESULTS)/5_4_eco_unreachable.txt
-
+# endpoint still short of hold gets hold buffers, and only then is every signal
+# net routed again from its guides. The swaps then run again on the new route.
 $(TOP_ECO_STAMP): $(TOP_ROUTE_STAMP)
 	$(call top_forget_from,8)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) ECO_SWAP_ODB=5_route_routed.odb ECO_SWAP_SPEF=5_4_eco_routed.spef \
 	  run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	rm -f $(TOP_RESULTS)/5_4_eco_split.txt
-	sed '/^#/d' flow/rgf_top/eco_route_clear.txt > $(TOP_UNREACHABLE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split
 	if [ "$$(cat $(TOP_RESULTS)/5_4_eco_split.txt)" != 0 ]; then \
-	  for attempt in 1 2 3 4; do \
-	    if $(TOP_ORFS) NUM_CORES=12 ECO_ATTEMPT=$$attempt run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then break; fi; \
-	    grep -o 'DRT-1231\] Pin [^ ]* does not' $(TOP_LOGS)/5_4_eco_route_$$attempt.log | cut -d' ' -f3 \
-	      >> $(TOP_UNREACHABLE) || exit 1; \
-	    [ $$attempt -lt 4 ] || exit 1; \
-	  done; \
+	  $(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
 	  $(TOP_ORFS) ECO_SWAP_ODB=5_route.odb ECO_SWAP_SPEF=5_4_eco.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/rgf_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap_routed || exit 1; \
 	fi
