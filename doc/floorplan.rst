@@ -440,33 +440,27 @@ just inside the 25% margin of the second repair round; routed, the way to its
 far loads has more resistance than the estimate's tree. After the swaps,
 ``flow/rgf_top/eco_split.tcl`` therefore moves the loads of any data net
 still over its limit that read more than three quarters of it to a new
-buffer of the driver's cell, placed at their centre. Only the new buffer is
-placed (the other cells are locked, with one free site kept beside it), the
-split nets and those of the cells within 1 um of the buffer lose their
-wires, and ``flow/rgf_top/eco_route.tcl`` routes them again, each attempt in
-a session of its own: a pin that the router reports without access
-(DRT-1231) has the nets around it cleared for the next attempt, and the
-fourth routes every signal net again from its guides. With no net over its
-limit, the stage writes no new database and does not route.
+buffer of the driver's cell, placed at their centre. When every load is
+that far, as on a long wire to one tile scan input, the new buffer goes
+halfway between the driver and the loads and takes them all. An endpoint
+still under 5 ps of hold gets ``BUFx2`` buffers in front of it, one for each
+10 ps it lacks on the routed timing, at most four and only where setup has
+30 ps for each. Only the new buffers are
+placed (the other cells are locked, with one free site kept beside each), and
+``flow/rgf_top/eco_route.tcl`` then routes every signal net again from its
+guides, in one session. With no net over its limit, the stage writes no new
+database and does not route.
 
-Such a route is not incremental in time: the router's first iterations walk
-the whole die, so one attempt costs about as much as the route stage. In run
-record "Top: slew ECO on run 021's route" two attempts each stopped about
-1 h 35 min in, at the start of the third iteration, on DRT-1231 at the
-scan-enable pin of a slice flop that no ECO had touched; one of the two pins
-had stopped run 017's ECO route too. In run record "Top: slew ECO route,
-second try" the first attempt, with those cleared, stopped 1 h 52 min in on
-a fourth (a scan input), and the second converged in 2 h 20 min. These pins,
-and run 017's other, are listed in ``flow/rgf_top/eco_route_clear.txt``, and
-the nets around them are cleared before the first attempt. All four are scan
-pins of LVT ``SDFHx1`` flops in network slices. Why they lose their access
-point in an ECO session is not known.
+A route of only the split nets is not incremental in time: the router
+assigns tracks to every guide and its first iterations walk the whole die,
+so it costs as much as the route stage. Such routes, which kept the other
+nets' wires, also stopped on DRT-1231 (a pin without access) at scan and
+data pins of ``SDFHx1`` flops in the band that no ECO had touched, in the
+router's third iteration, while no route from guides alone has stopped on
+it. Why those pins lose their access in such a session is not known.
 
 After a split's route the swaps run once more, on the new route and its own
-extraction. The coupling of rerouted wires moves the slew of nets that kept
-their own route: in the same run a scan-in net 210 um long, which had read
-0.3193 ns at SS in run 021's sign-off, read 0.3202 ns on 0.05 fF of added
-coupling, and its driver took the faster flavour.
+extraction, since every wire has moved.
 
 The global-route stage repairs timing and then routes the changed nets once
 more, and that last route can take a far longer way than the repair had

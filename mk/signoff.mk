@@ -7,13 +7,13 @@ SIGNOFF_STEP_DIR = build/signoff/steps
 .PHONY: signoff signoff-tile signoff-top handoff FORCE
 
 signoff-tile: $(TILE_VIEW_STAMP)
-	signoff run signoff/rgf_tile.toml -j 4 --out $(SIGNOFF_TILE_OUT)
+	signoff run signoff/rgf_tile.toml -j 4 --record --out $(SIGNOFF_TILE_OUT)
 
 # The top's check of its levels reads the tile's run in $(SIGNOFF_TILE_OUT), so
 # make signoff-tile comes first
 signoff-top: $(TOP_FINISH_STAMP)
 	test -f $(SIGNOFF_TILE_OUT)/report.json
-	signoff run signoff/rgf_top.toml -j 8 --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/rgf_top.toml -j 8 --record --out $(SIGNOFF_TOP_OUT)
 
 # The command at both levels, then the project's own checks. Each step writes
 # its log and exit status and never stops the others. With make -j3 the tile's
