@@ -5,9 +5,10 @@ This run builds both levels from an empty build folder with the RTL of
 commit ``d9b92d7``, in which the APB bridge's response words keep their
 value through a reset of ``clk`` (interface row "Access in flight when
 ``rst_n`` falls"). The tile's RTL did not change. It was started as one
-``make -j3 signoff`` call, which stopped in the top's ECO stage, and the rest
-ran as the stage rules in separate calls after two fixes to that stage
-(commits ``591d5d4`` and ``ad9089a``).
+``make -j3 signoff`` call, which stopped in the top's ECO stage. The stage
+then got three fixes (commits ``591d5d4``, ``ad9089a`` and ``b867399``) and
+ran again as its own make rule, after which ``make -j3 signoff`` ran to its
+end in the same build folder, from the stamps of the stages before.
 
 Why a new run
 -------------
@@ -108,34 +109,130 @@ more untouched flops (one of them on a data pin)::
    [ERROR DRT-1231] Pin u_align.row_i\[294\]$_DFF_P_/D does not have access point
    [ERROR DRT-1231] Pin g_tile\[15\].u_slice.center_g\[5\]$_DFF_P_/SE does not have access point
 
-The three pins are now in ``flow/rgf_top/eco_route_clear.txt``.
+The third attempt, with all seven pins cleared, was ended with the session
+that ran it.
 
-What was read about DRT-1231
-----------------------------
+The ECO route from guides
+-------------------------
 
-All seven pins that have stopped ECO routes are pins of ``SDFHx1_ASAP7_75t_L``
-flops in the band, none of them on a cell or net that an ECO changed. On this
-run's databases the three new ones each have one preferred access point,
-both in the route stage's database and in the one the ECO route starts from
-(of 110,223 signal pins there, only the 22 of the new buffers have none).
-The ECO route computes pin access afresh for every pin (``#stdCellPinNoAp =
-0``, 501 unique instances against 504 in the route stage), and the stops come
-only once the router rips up and routes again around its markers, in the
-third iteration. Clearing the wires around each pin that stopped an attempt
-has so far only moved the stop to another pin (runs 022, 023 and this one).
-The stage's fourth attempt, which routes every signal net again from its
-guides, has not yet been reached in any run.
+All seven pins that stopped ECO routes are pins of ``SDFHx1_ASAP7_75t_L``
+flops in the band, none of them on a cell or net that an ECO changed, and on
+this run's databases each has a preferred access point both in the route
+stage's database and in the one the ECO route starts from. The ECO routes
+kept the wires of every net that they did not clear, yet their logs show the
+router assigning tracks to all 404,842 guides and walking the whole die, at
+the cost of the route stage. The stops came only in the third iteration,
+once the router rips up and routes again around its markers. No route from
+guides alone, the route stage of every run, has stopped on DRT-1231.
+Commit ``b867399`` therefore clears every signal wire of the split database
+and routes once from the guides. The list of pins to clear
+(``flow/rgf_top/eco_route_clear.txt``) and the attempts leave the stage.
 
-State at the end of the session
--------------------------------
+The stage ran again as its own make rule. Its extraction, swaps and split
+repeated the 50 swaps and the eleven buffers above in 5 minutes, and the
+route converged in 94 minutes on twelve threads, through the third iteration
+where every earlier attempt had stopped:
 
-The ECO route's third attempt, with all seven pins cleared, was still running
-when the session had to land, and was ended with it. The top of this run
-therefore has no finished database, no sign-off and no own checks, and the
-top's figures in the README and the integration notes stay those of run 023,
-on the RTL before the change. The tile's sign-off of this run passed twice,
-once beside the top's flow and once more after the first ``make signoff``
-call had stopped.
+=========================== ============ ============
+markers after iteration     route stage  ECO route
+=========================== ============ ============
+0                           13,906       13,807
+1                           2,562        2,632
+2                           1,992        1,946
+3                           78           67
+4                           10           7
+5                           9            4
+6                           9            4
+7                           0            0
+=========================== ============ ============
 
-Not done: the top's sign-off, flat timing, the own checks on the final
-netlists and the hand-off views of the current RTL.
+It left 691,153 um of wire against the route stage's 691,070 um. The ECO's
+own timing on the new route (all corners, test controls at 0), and after the
+second round of swaps, which changed four cells::
+
+   ECO after split
+   worst slack max 4.7
+   worst slack min 4.3
+   tns max 0
+   max slew violations 0
+   ECO after swaps
+   worst slack max 10.1
+   worst slack min 5.0
+   max slew violations 0
+
+A second build was started beside it as a fallback, with the global-route
+stage changed so that the ECO would need no buffers: 40 ps more hold margin
+on the input ports and slew repaired to 35% under the limit. Its slew repair
+inserted 664 buffers in 396 nets (283 in 183 at 25%), but its hold repair
+began at -68.3 ps on 108 endpoints and after 20 iterations in 45 minutes
+still read -22.2 ps at ``g_tile[11].u_slice.tbl_data[1]$_DFF_P_/SI`` with 51
+buffers. It was stopped once the ECO route above had converged, and that
+change did not go into the flow.
+
+Sign-off and own checks
+-----------------------
+
+``make -j3 signoff`` then ran in the same folder, with ``signoff/pending``
+emptied. It ran finish and GDS on the ECO stage's database and then every
+sign-off step:
+
+=============== ============ ==========================================================
+step            minutes      result
+=============== ============ ==========================================================
+finish and GDS  8
+tile sign-off   29           SIGNOFF PASS, 27 checks, the same figures as before
+top sign-off    51           SIGNOFF PASS, 29 checks (eight jobs)
+scan-shift-tile 2            passes
+scan-shift-top  6            112 chains, 38,686 flops
+reset-x         1            passes
+cells-share     1            SLVT 10.37%, gated flops 99.62%
+power-ratio     45           4.62% (6.96 mW idle, 150.6 mW full load)
+flat-timing     10           passes in both modes (+10.1 ps, +5.0 ps, +4.99 ns)
+=============== ============ ==========================================================
+
+The top's sign-off against run 023's, the last one signed off, on the RTL
+before the change:
+
+=============================== ============================ ==============================
+item                            run 023                      run 024
+=============================== ============================ ==============================
+verdict                         SIGNOFF PASS                 SIGNOFF PASS
+setup at SS                     +15.8 ps                     +10.1 ps
+hold at FF, SS and TT           +2.8, +9.0 and +9.1 ps       +5.0, +23.7 and +11.5 ps
+shift setup at SS               +4.98 ns                     +4.99 ns
+slew, worst                     0.312 ns at SS               0.3195 ns at SS (``eco_hold_414562/A``)
+port-register skew at SS        23.6 ps                      37.8 ps
+clock slew at TT                44.5 ps                      45.2 ps
+mean ``clk`` arrival at SS      605 ps                       612 ps
+IR drop on VDD and VSS          1.21% and 0.95%              1.26% and 0.93%
+router markers, DRC             0, clean                     0, clean (267 of 1,334 windows)
+wire                            680,307 um                   691,153 um
+top cells, cell area            31,927, 5,150 um2            32,495, 5,200 um2
+=============================== ============================ ==============================
+
+The worst setup path at SS is again the alignment's data register to a row
+register (``u_align.data_q[16]`` to ``u_align.row_i[276]``), and the worst
+hold at FF is a row register of the alignment to a slice input of tile 8
+(``u_align.row_i[174]`` to ``g_tile[8].u_slice.win_i[46]``). The worst slew
+pin is the input of the first hold buffer that the ECO put in front of
+``g_tile[11].u_slice.tbl_data[1]``, at the end of the long wire from
+``scan_in[107]``'s port buffer, 0.5 ps inside its limit. A reroute near that
+wire could move it over.
+
+The two rows of ``signoff/pending`` (the top's ``rtl`` and ``gatesim``
+checks on run 023's netlists) have passed on this run's, and the file is
+empty. ``make handoff`` and ``make top-picture-routed`` ran on the same
+databases.
+
+What is left
+------------
+
+- The cause of DRT-1231 in ECO routes that keep wires is still not known;
+  the stage no longer runs such a route.
+- The ECO stage with a split costs a second full detailed route, about
+  100 minutes.
+- No single ``make signoff`` call has run from a clean checkout to its end:
+  this run's stages ran in three calls (the first ``make -j3 signoff`` up to
+  its stop in the ECO stage, the ECO stage's own rule, and the last ``make
+  -j3 signoff``), each starting from the content-hashed stamps of the one
+  before.

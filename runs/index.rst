@@ -30,7 +30,7 @@ run                      stage reached      WNS   TNS     hold WNS overflow DRC 
 021-top-clock-leaves     sign-off (FAIL)    0     0       +2.6     0        0     5,150
 022-top-slew-eco         ECO route, stopped --    --      --       --       --    --
 023-top-slew-eco-second  sign-off (PASS)    0     0       +2.8     0        0     5,150
-024-top-bridge-fix       ECO route, stopped -12.4 -33     -22.8    0        0     --
+024-top-bridge-fix       sign-off (PASS)    0     0       +5.0     0        0     5,200
 ======================== ================== ===== ======= ======== ======== ===== ==========
 
 Runs 015 and 017 give the ECO's own extraction with the test controls free
@@ -60,7 +60,6 @@ DRC figure is the router's count after the ECO's route, which sign-off's deck
 confirmed on its windows.
 
 Run 024 rebuilt both levels from an empty folder on the bridge's response
-fix. Its slacks are the ECO's own timing on the routed top before any ECO
-change, the worst over all corners with the test controls at 0 (the hold
-figure is at SS). Its ECO route had not finished when the session ended, so it
-has no sign-off.
+fix and gave SIGNOFF PASS at both. Its ECO routed every signal net again
+from its guides, since ECO routes that kept the other wires had stopped on
+DRT-1231.

@@ -23,17 +23,17 @@ rgf_top,bench_tile_cycles,6064
 rgf_top,bench_tiles,16
 rgf_top,bench_workload_end_ns,27358.6
 rgf_top,bench_workload_start_ns,3033.5
-rgf_top,cell_area_um2,5149.99
+rgf_top,cell_area_um2,5199.72
 rgf_top,core_area_um2,131087
 rgf_top,die_area_um2,131334
 rgf_top,excepted_endpoints,440
 rgf_top,exceptions,15
-rgf_top,hold_slack_ns,0.002822
+rgf_top,hold_slack_ns,0.005043
 rgf_top,max_delays_ns,10.909
 rgf_top,period_ns,0.909
-rgf_top,power_mw,187.686
-rgf_top,setup_slack_ns,0.015844
-rgf_top,synth_cells,25964
+rgf_top,power_mw,187.811
+rgf_top,setup_slack_ns,0.010073
+rgf_top,synth_cells,25993
 rgf_top,tile_cycles_at_16,6064
-rgf_top,timed_endpoints,40510
-rgf_top,wire_length_um,680307
+rgf_top,timed_endpoints,40512
+rgf_top,wire_length_um,691153
