@@ -101,7 +101,8 @@ checks (the top on the placed tile's views), the floorplan checks and
 `signoff run --early` on the placed levels.
 
 `make -j3 signoff` rebuilds both levels to GDS from a clean checkout, runs
-`signoff` on the tile and then the top, and the project's own checks
+`signoff` on the tile and then the top (recording their figures in
+`runs/signoff.csv`), and the project's own checks
 (`scan-shift-tile`, `scan-shift-top`, `reset-x`, `cells-share`,
 `power-ratio`, `flat-timing`). Each step writes its log and exit status in
 `build/signoff/steps`, and a failing step does not stop the others. With
